@@ -291,11 +291,20 @@ M7     vertical    0.032 um straps on every free track, VDD on      50% of the f
 =====  ==========  ===============================================  ======================
 
 Stacked vias join M2 to M5, and M5, M6 and M7 are joined where they cross.
-The M6 to M7 cuts stand 80 nm apart, because pdngen's default of 34 nm breaks
-the V6 spacing rule. The output macros' M4 supply pins are joined to the M5
-straps above them. Each coefficient bank draws about 5 mA from 6 x 11 um and
-gets its own denser M5 (0.6 um pairs every 1.44 um) and M6 (0.288 um pairs
-every 1.536 um), joined from its M4 pins up to M7. The grid step reported 13
+Each M2 to M5 stack is two cuts wide. In the first routed run the stacks were
+as wide as the M5 strap, so every rail crossing put a 0.77 um pad on M3 and
+M4: most M3 tracks under the straps were closed, M3 reached 59% use, and the
+router's last spacing markers stood between those pads and signal wires. A
+stack carries a few microamperes, so two cuts (about 26 ohm for the stack)
+drop far less than 0.1 mV. The M6 to M7 cuts stand 80 nm apart, because
+pdngen's default of 34 nm breaks the V6 spacing rule. The output macros' M4
+supply pins are joined to the M5 straps above them. Each coefficient bank
+draws about 5 mA from 6 x 11 um and gets its own denser M5 (three 0.6 um
+pairs 1.44 um apart) and M6 (0.288 um pairs every 1.536 um), joined from its
+M4 pins up to M7. The M5 pairs keep 0.88 um or more from both long edges of
+the bank, because signal wires reach the bank's pins on one of those edges,
+and in the first routed run they shorted to VSS where a pair covered the pin
+edge. The grid step reported 13
 places at the banks' edges where pdngen could not put an M6 to M7 via
 (PDN-0110). The IR estimate still finds every shape of both nets connected.
 

@@ -52,10 +52,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch
   -offset [expr {$first_track + [$die xMin] / double($dbu) - $core_lx}] -extend_to_boundary
 
 # Connect the layers
+# Each M2 to M5 stack takes two cuts a level. Stacks as wide as the M5 strap
+# put 0.77 um pads on M3 and M4 at every rail crossing, which closed most M3
+# tracks under the straps and left the router's spacing markers beside them.
+# Two cuts carry a stack's few microamperes with a drop far below 0.1 mV.
 # The M6 to M7 cuts stand 80 nm apart, since pdngen's default 34 nm breaks
 # the V6 spacing rule.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
@@ -65,11 +69,13 @@ define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeram_256x12
 add_pdn_connect -grid buffers -layers {M4 M5}
 
 # Give each coefficient bank its own dense M5 and M6
-# A bank draws about 5 mA from 6 x 11 um. M5 pairs every 1.44 um and M6
+# A bank draws about 5 mA from 6 x 11 um. Three M5 pairs 1.44 um apart and M6
 # pairs every 1.54 um over it keep the way from its M4 pins up to M7 short.
+# The M5 pairs stay 0.88 um or more inside both long edges, so that the
+# signal pins on either edge keep their M5 access in every orientation.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_32x46 \
   -orient {R0 R180 MX MY} -halo {0 0 0 0}
-add_pdn_stripe -grid banks -layer M5 -width 0.6 -spacing 0.12 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid banks -layer M5 -width 0.6 -spacing 0.12 -pitch 1.44 -offset 1.0 -number_of_straps 3
 add_pdn_stripe -grid banks -layer M6 -width $m6_width -spacing $m6_spacing -pitch 1.536 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
