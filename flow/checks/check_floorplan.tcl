@@ -306,6 +306,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
   set last ""
   set domains {}
   set ends ""
+  set buffered 0
   while {$net ne "NULL" && $length <= $scan_flops} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -316,7 +317,23 @@ for {set chain 0} {$chain < 10} {incr chain} {
     if {$next eq ""} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set ends [$bterm getName]
+          set ends "[$bterm getName], unbuffered"
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} {
+          continue
+        }
+        set port_net [[$cell findITerm Y] getNet]
+        if {$port_net eq "NULL"} {
+          continue
+        }
+        foreach bterm [$port_net getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            set ends "[$bterm getName] through [$cell getName]"
+            set buffered 1
+          }
         }
       }
       break
@@ -330,6 +347,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
   set synchronizer_end [expr {$last ne "" && [string match *stage?_q* [$last getName]]}]
   set ok [expr {$length > 0 && $ends ne "" && $domains eq [list $want] && !$synchronizer_end}]
   judge $ok "chain $chain: $length flops on [join $domains {, }] (wants $want), ends at [expr {$ends eq {} ? {nothing} : $ends}]"
+  judge $buffered "chain $chain: scan_out\[$chain\] driven by a port buffer"
   incr chained $length
   if {$chain < 9} {
     lappend core_lengths $length

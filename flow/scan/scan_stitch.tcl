@@ -168,6 +168,25 @@ proc attach_port {block name net} {
   return $old
 }
 
+# Drive a scan output port through its own buffer beside the pin
+# The last flop of a chain also feeds the core, so the port gets a buffer of
+# its own rather than a share of a functional net.
+proc buffer_port {block chain net} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_drive_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $port_net
+}
+
 # Remove tie cells that drive nothing any more
 proc remove_idle_ties {block nets} {
   foreach net $nets {
@@ -218,7 +237,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
     }
     incr length
   }
-  lappend freed [attach_port $block "scan_out\[$chain\]" $previous]
+  lappend freed [attach_port $block "scan_out\[$chain\]" [buffer_port $block $chain $previous]]
   set domain [expr {$chain < 9 ? "core_clk" : "apb_clk"}]
   puts [format "scan_stitch: chain %d on %s, %d flops, from %s to %s" $chain $domain $length \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
