@@ -74,13 +74,14 @@ eco: route
 final: route
 	$(ORFS) finish
 
-# Full sign-off in both modes, then the project's own checks; every check runs before the verdict
+# Full sign-off in both modes, then the hand-off views and the project's own checks;
+# every check runs before the verdict
 SIGNOFF_OUT = $(ROOT)/build/signoff/pcr_engine
 
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in check-scan check-xprop check-layers check-vt check-db check-bench-figures; do \
+	for check in views check-scan check-xprop check-layers check-vt check-db check-bench-figures; do \
 	  $(MAKE) --no-print-directory $$check BENCH_LOG_DIR=$(SIGNOFF_OUT)/bench || { echo "signoff: $$check FAILED" >&2; status=1; }; \
 	done; \
 	exit $$status
@@ -125,3 +126,4 @@ ci-floorplan: ci-flow
 clean:
 	rm -rf $(ROOT)/build/flow $(PLATFORM_OUT)
 include flow/report/report.mk
+include flow/views/views.mk

@@ -51,8 +51,8 @@ Supplies               ``VDD``, ``VSS``                       2,488   north and 
 =====================  =====================================  ======  ================  =====
 
 Signal pins are 0.384 um apart. Their exact places in the base run are in
-*pcr_engine floorplan and power grid* (section Pins), and the final DEF gives
-them for the hand-off.
+*pcr_engine floorplan and power grid* (section Pins), and the LEF abstract
+gives them for the hand-off.
 
 Supplies
 --------
@@ -92,7 +92,8 @@ block, the top may use no other part of M7 and nothing below it.
 The die width is a whole number of 0.192 um track groups. Place the block R0
 or MX, with its west edge at a multiple of 0.192 um in the top's M7 track
 grid, and the reserved tracks then fall on the top's own tracks. An east-west
-mirror (MY or R180) takes them off that grid.
+mirror (MY or R180) takes them off that grid. In the LEF abstract each
+reserved track is a gap in the M7 obstruction (section Hand-off).
 
 Clocks
 ------
@@ -180,27 +181,163 @@ given by the final run record.
 Hand-off
 --------
 
-The hand-off views are built by the flow from the repository and the
-installed kit, and none of them is committed. The flow writes its results to
-``build/flow/results/asap7/pcr_engine/base/``.
+``make views`` writes the views for chip integration from the routed
+database into ``build/views/``, and none of them is committed. It reads the
+final results of the flow variant ``base`` (``6_final.odb`` and
+``6_final.gds`` in ``build/flow/results/asap7/pcr_engine/base/``). You can
+point it at another run with ``VIEWS_ODB`` and ``VIEWS_GDS``, and at another
+folder with ``VIEWS_OUT``. Each step is an OpenROAD session of its own with
+its log in ``work/`` of the views folder, and ``make -j4 views
+VIEWS_THREADS=1`` runs four sessions at a time. ``MANIFEST`` lists every view
+with its size and SHA-256 checksum.
 
-=================  =========================================  =============================
-View               File                                       Built by
-=================  =========================================  =============================
-Layout             ``6_final.gds``                            ``make final``
-Placed and routed  ``6_final.def``, ``6_final.odb``           ``make final``
-design
-Netlist            ``6_final.v``                              ``make final``
-Parasitics         ``6_final.spef``                           ``make final``, with the
-                                                              seven-layer extraction rules
-Constraints        ``flow/constraints/pcr_engine.sdc``        in the repository
-Technology         ``build/platform/asap7_7m/``               ``make platform``
-LEF abstract       none yet                                   not yet built by the Makefile
-Liberty model      none yet                                   not yet built by the Makefile
-=================  =========================================  =============================
+===============  ===============================================  =================================
+View             Files                                            Written by
+===============  ===============================================  =================================
+Layout           ``pcr_engine.gds``                               copy of ``6_final.gds``
+LEF abstract     ``pcr_engine.lef``                               ``flow/views/write_abstract.tcl``
+Netlist          ``pcr_engine.v``                                 ``flow/views/write_netlists.tcl``
+Netlist for LVS  ``pcr_engine_pwr.v``                             ``flow/views/write_netlists.tcl``
+Timing models    ``pcr_engine_SS.lib``, ``pcr_engine_TT.lib``,    ``flow/views/write_model.tcl``
+                 ``pcr_engine_FF.lib``
+Parasitics       ``pcr_engine_SS.spef``, ``pcr_engine_TT.spef``,  ``flow/views/extract.tcl``
+                 ``pcr_engine_FF.spef``
+Constraints      ``pcr_engine_func_SS.sdc`` and so on, one for    ``flow/views/write_sdc.tcl``,
+                 each mode and corner                             ``flow/views/compare_sdc.tcl``
+Technology       ``tech/make_platform.tcl``, ``tech/asap7_7m/``   ``flow/tech/make_platform.tcl``
+===============  ===============================================  =================================
 
-The SDC takes the mode from ``SIGNOFF_MODE`` (``func`` or ``shift``) and holds
-the test pins when ``SCAN_CASE`` is 1, as sign-off runs it. It sources the
-sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, so the tool that
-reads it must have that file. The LEF abstract must leave the reserved M7
-tracks open and obstruct the rest of M7.
+Layout and LEF abstract
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pcr_engine.gds`` is the flow's final GDS, with the kit's cell layouts
+merged in. It is copied only after ``check_layers.py`` has passed on it
+together with the abstract, so it holds no shape on M8, M9, V7 or V8 and no
+block shape on a reserved M7 track.
+
+``pcr_engine.lef`` is the abstract that OpenROAD's ``write_abstract_lef
+-bloat_occupied_layers`` writes, with its M7 obstruction replaced. M1 to M6
+and the threshold-voltage implant layers are obstructed over the whole die.
+The signal pins lie on their edges as section Pins gives them. ``VDD`` and
+``VSS`` have one port for each strap end, which is the last 0.5 um of an M7
+strap at the north or south edge. On M7 the abstract repeats one pattern in
+every 0.192 um group of three tracks, counted from the centre of the group's
+reserved track.
+
+===============================  ===================================================
+x from the reserved track (um)   M7 in the abstract
+===============================  ===================================================
+-0.016 to 0.016                  open, the reserved track
+0.016 to 0.048                   open, spacing to the block's metal
+0.048 to 0.144                   obstructed, tracks i mod 3 = 1 and 2 and the gap
+                                 between them
+0.144 to 0.176                   open, spacing to the block's metal
+===============================  ===================================================
+
+A reserved track therefore reads as a 0.096 um gap between two M7
+obstruction rectangles, over the full die height. The obstruction stops at
+the supply pins, so that your straps can meet the strap ends, and a free
+track without a strap end is obstructed over the full height. ``make
+check-layers`` reads the abstract with the GDS. It fails when an M7
+obstruction or pin overlaps a reserved track, when a free track is not
+covered over the full height by M7 obstructions and pins, or when an M7 shape
+of the GDS lies outside them.
+
+Netlists
+~~~~~~~~
+
+``pcr_engine.v`` holds the logic cells and the memories. It is written
+without the masters that have no signal pin (taps, fillers and decaps), like
+the flow's own netlist. ``pcr_engine_pwr.v`` adds the ``VDD`` and ``VSS``
+ports and every supply connection, and it keeps the physical cells, because
+the decaps contain transistors that the LVS of the top extracts.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session that has only
+its own corner loaded: the kit's NLDM Liberty of that corner for the three
+threshold voltages, the two memory models, the SPEF and the constraints of
+mode ``func`` resolved for that corner. One corner a session keeps the
+delays of another corner out of the model, such as a slow clock-to-output
+delay in the fast model. The constraints lose their ``set_driving_cell`` for
+the model, because the model writer counts the driver of the clock port into
+every arc.
+
+Note that ``write_timing_model`` ignores ``set_timing_derate``. The models
+hold neither the 5% derate of cells and nets nor the 10% of the memories,
+so their setup, hold and clock-to-output values are nominal. Where the
+block's derated margin matters, add your own derate to the model's arcs or
+time the top flat with the netlist and the SPEF. The memories have typical
+Liberty only, so every arc through a macro is an estimate at SS and FF. The
+models have no power pins, and there is no model of mode ``shift``.
+
+Constraints
+~~~~~~~~~~~
+
+The flow's SDC counts the port budgets from the clock arrival at the block's
+registers through ``at_mean_arrival``, a procedure of the sign-off
+installation's ``sdc.tcl``. It names the clock pin of the register nearest
+the mean arrival as ``-reference_pin``. The hand-off SDC must source no
+file, so ``write_sdc.tcl`` reads the flow's SDC on the routed database with
+one corner loaded, as sign-off reads it (``SIGNOFF_MODE`` set to the mode,
+``SCAN_CASE`` at 1, tree built). It writes the constraints back with
+OpenSTA's ``write_sdc`` and replaces each reference pin by the clock arrival
+at that pin. An input delay adds the arrival and an output delay subtracts
+it, with the late arrival for ``-max`` and the early one for ``-min``, as
+OpenSTA uses a reference pin. The arrival changes with the corner, so there
+is one SDC for each mode and corner. The header of each file names the
+script and gives the reference register of each clock with its early and
+late arrival.
+
+``compare_sdc.tcl`` then times the block with the plain SDC alone and
+compares the setup and hold slack at every port with the slack under the
+flow's SDC. An SDC is handed off only when the same ports are constrained
+and no port is more optimistic than under the flow's SDC by more than
+0.01 ps, the rounding of the written delays. The SDCs keep the clocks,
+uncertainties, crossing and reset bounds, the case analysis on ``scan_en``
+and ``scan_mode``, the ``BUFx4_ASAP7_75t_L`` drivers, the 10 fF loads and the
+derates. Times are in ps and capacitances in fF, as in the kit's Liberty.
+
+Parasitics
+~~~~~~~~~~
+
+The platform has one extraction rule file, ``rcx_patterns.rules``, which
+``make_platform.tcl`` cuts down to seven metals. It holds a single density
+model and no process corners, so the extractor cannot tell the corners
+apart. ``extract.tcl`` extracts the routed database once with these rules,
+and ``pcr_engine_SS.spef``, ``pcr_engine_TT.spef`` and
+``pcr_engine_FF.spef`` are the same file under three names. Between the
+corners only the cell Liberty that you read with them differs. The flow's
+final report extracts with the same rules. Sign-off extracts its own
+parasitics with the kit's ten-metal rule file, so its capacitances differ
+from those of the hand-off SPEF.
+
+Technology
+~~~~~~~~~~
+
+``tech/make_platform.tcl`` is the technology script, and ``tech/asap7_7m/``
+holds what it derives from the installed kit: the technology LEF without V7,
+M8, V8, M9, V9 and Pad, the track script with M7 tracks on the free tracks
+only, ``setRC.tcl``, the seven-metal extraction rules, the KLayout
+technology and layer properties, and the ORFS platform configuration. ``make
+views`` runs the script again into the views folder and stops when the result
+differs from ``build/platform/asap7_7m/``, the platform that the flow used.
+
+Figures of the final run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table is filled in from ``make views`` on the final routed database.
+Until that run it holds no figures.
+
+==============================================================  ===========
+Figure                                                          Final run
+==============================================================  ===========
+Run time of ``make -j4 views VIEWS_THREADS=1``                  not yet run
+Reference register and arrival of ``core_clk``, SS, TT, FF      not yet run
+Reference register and arrival of ``apb_clk``, SS, TT, FF       not yet run
+Port slack, plain SDC minus flow SDC, each mode and corner      not yet run
+Total capacitance of the hand-off SPEF against sign-off's       not yet run
+LEF check (reserved tracks open, free tracks covered, GDS M7    not yet run
+shapes outside the abstract)
+==============================================================  ===========

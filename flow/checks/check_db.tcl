@@ -80,6 +80,7 @@ if {[info exists ::env(CHECK_SPEF)] && [file isfile $::env(CHECK_SPEF)]} {
 # spread between the earliest and latest sink by a tenth of the latency.
 unset_timing_derate
 set failures 0
+set misses 0
 foreach {clock port} {core_clk clk apb_clk pclk} {
   if {[llength [get_clocks -quiet $clock]] == 0} {
     fail "the SDC defines no clock $clock"
@@ -124,8 +125,16 @@ foreach {clock port} {core_clk clk apb_clk pclk} {
     }
   }
 
-  # Take the insertion delay at every register clock pin
+  # Take the insertion delay at every register and memory clock pin
   set pins [all_registers -clock $clock -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      set pin [get_pins -quiet [$inst getName]/clk]
+      if {[llength $pin] > 0 && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        lappend pins $pin
+      }
+    }
+  }
   set count 0
   set minimum 1e30
   set maximum -1e30
@@ -151,9 +160,26 @@ foreach {clock port} {core_clk clk apb_clk pclk} {
     puts "check-db: $clock has no clock buffers, so its tree is not built"
     incr failures
   }
+
+  # Hold the core clock to its skew and insertion targets
+  if {$clock eq "core_clk"} {
+    set skew_limit [expr {[info exists ::env(CHECK_SKEW_LIMIT)] ? $::env(CHECK_SKEW_LIMIT) : 50}]
+    set insertion_limit [expr {[info exists ::env(CHECK_INSERTION_LIMIT)] ? $::env(CHECK_INSERTION_LIMIT) : 300}]
+    if {$maximum - $minimum > $skew_limit} {
+      puts [format "check-db: MISS core_clk skew %.1f ps exceeds %s ps" [expr {$maximum - $minimum}] $skew_limit]
+      incr misses
+    }
+    if {$maximum >= $insertion_limit} {
+      puts [format "check-db: MISS core_clk insertion %.1f ps is not under %s ps" $maximum $insertion_limit]
+      incr misses
+    }
+  }
 }
 
 if {$failures > 0} {
   fail "$failures clocks without a built tree"
+}
+if {$misses > 0} {
+  fail "$misses clock tree targets missed"
 }
 puts "check-db: pass, figures measured on both clocks"

@@ -10,6 +10,7 @@ CHECKS_SELF   := $(CHECKS_BUILD)/selftest
 NETLIST       ?= $(CHECKS_FLOW)/6_final.v
 XPROP_NETLIST ?= $(CHECKS_FLOW)/1_2_yosys.v
 CHECK_GDS     ?= $(CHECKS_FLOW)/6_final.gds
+CHECK_LEF     ?= $(or $(VIEWS_OUT),$(CHECKS_ROOT)/build/views)/pcr_engine.lef
 CHECK_ODB     ?= $(CHECKS_FLOW)/6_final.odb
 CHECK_SPEF    ?= $(CHECKS_FLOW)/6_final.spef
 BENCH_LOG_DIR ?= $(CHECKS_ROOT)/build/signoff/pcr_engine
@@ -32,7 +33,8 @@ check-xprop:
 	python3 $(CHECKS_DIR)/check_xprop.py $(XPROP_NETLIST) $(CHECKS_BUILD)/xprop
 
 check-layers:
-	$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECK_GDS) --lyt $(CHECKS_FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECK_GDS) --lef $(CHECK_LEF) \
+	  --lyt $(CHECKS_FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 check-vt:
 	CHECK_ODB=$(CHECK_ODB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_vt.tcl
@@ -66,8 +68,9 @@ check-selftest:
 	python3 $(CHECKS_DIR)/make_netlist_case.py scan $(CHECKS_SELF)/scan_wrong_clock.v --fault clock
 	python3 $(CHECKS_DIR)/make_netlist_case.py reset $(CHECKS_SELF)/reset_good.v
 	python3 $(CHECKS_DIR)/make_netlist_case.py reset $(CHECKS_SELF)/reset_missing.v --fault no_reset
-	for fault in none reserved_track wide_strap removed_layer; do \
-	  $(PYTHON_EXE) $(CHECKS_DIR)/make_layer_case.py $(CHECKS_SELF)/layers_$$fault.gds --fault $$fault || exit 1; \
+	for fault in none reserved_track wide_strap removed_layer near_reserved lef_reserved_track lef_open_track lef_polygon; do \
+	  $(PYTHON_EXE) $(CHECKS_DIR)/make_layer_case.py $(CHECKS_SELF)/layers_$$fault.gds --fault $$fault \
+	    --lef $(CHECKS_SELF)/layers_$$fault.lef || exit 1; \
 	done
 	libs="$(CHECKS_LIBS)"; \
 	for variant in placed tree slvt; do \
@@ -90,9 +93,16 @@ check-selftest:
 	$(call check_case,layers_reserved_track,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_reserved_track.gds,1 M7 shapes on reserved tracks) \
 	$(call check_case,layers_wide_strap,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_wide_strap.gds,1 M7 shapes on reserved tracks) \
 	$(call check_case,layers_removed_layer,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_removed_layer.gds,2 shapes or labels on removed layers) \
+	$(call check_case,layers_lef_good,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_none.gds --lef $(CHECKS_SELF)/layers_none.lef,pass) \
+	$(call check_case,layers_lef_reserved_track,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_none.gds --lef $(CHECKS_SELF)/layers_lef_reserved_track.lef,LEF: 1 reserved tracks obstructed) \
+	$(call check_case,layers_lef_open_track,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_none.gds --lef $(CHECKS_SELF)/layers_lef_open_track.lef,2 other tracks open) \
+	$(call check_case,layers_lef_near_reserved,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_near_reserved.gds --lef $(CHECKS_SELF)/layers_none.lef,1 GDS M7 shapes outside the abstract) \
+	$(call check_case,layers_lef_polygon,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_none.gds --lef $(CHECKS_SELF)/layers_lef_polygon.lef,a POLYGON on M7) \
+	$(call check_case,layers_lef_missing,$(PYTHON_EXE) $(CHECKS_DIR)/check_layers.py $(CHECKS_SELF)/layers_none.gds --lef $(CHECKS_SELF)/absent.lef,absent.lef is missing) \
 	$(call check_case,vt_good,CHECK_ODB=$(CHECKS_SELF)/db_tree.odb $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_vt.tcl,pass) \
 	$(call check_case,vt_slvt,CHECK_ODB=$(CHECKS_SELF)/db_slvt.odb $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_vt.tcl,is over the 25% limit) \
 	$(call check_case,db_good,CHECK_ODB=$(CHECKS_SELF)/db_tree.odb CHECK_SDC=$(CHECKS_ROOT)/flow/constraints/pcr_engine.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,pass) \
+	$(call check_case,db_skew_target,CHECK_SKEW_LIMIT=0 CHECK_ODB=$(CHECKS_SELF)/db_tree.odb CHECK_SDC=$(CHECKS_ROOT)/flow/constraints/pcr_engine.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,clock tree targets missed) \
 	$(call check_case,db_no_tree,CHECK_ODB=$(CHECKS_SELF)/db_placed.odb CHECK_SDC=$(CHECKS_ROOT)/flow/constraints/pcr_engine.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,2 clocks without a built tree) \
 	$(call check_case,db_missing_sdc,CHECK_ODB=$(CHECKS_SELF)/db_tree.odb CHECK_SDC=$(CHECKS_SELF)/absent.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,absent.sdc is missing) \
 	$(call check_case,bench_good,python3 $(CHECKS_DIR)/check_bench_figures.py $(CHECKS_SELF)/bench_good,pass) \
