@@ -53,11 +53,18 @@ export CORE_MARGIN       = 2
 #   scan_replace.tcl  2_2 macro placement, after it: scan flops, before the grid
 #   pdn.tcl           2_4 grid
 #   scan_stitch.tcl   3_3 global placement, after it: chains ordered by location
+#   pre_cts.tcl       4_1 clock tree, before it: memory clock gates
+#   post_cts.tcl      4_1 clock tree, after it: balancing and repair
+#   post_grt.tcl      5_1 global route, after it: repair on routed lengths
 PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/floorplan/pins.tcl \
             $(PCR_ROOT)/flow/scan/scan_replace.tcl \
             $(PCR_ROOT)/flow/floorplan/pdn.tcl \
-            $(PCR_ROOT)/flow/scan/scan_stitch.tcl
+            $(PCR_ROOT)/flow/scan/scan_stitch.tcl \
+            $(PCR_ROOT)/flow/cts/pre_cts.tcl \
+            $(PCR_ROOT)/flow/cts/post_cts.tcl \
+            $(PCR_ROOT)/flow/cts/balance_tree.tcl \
+            $(PCR_ROOT)/flow/route/post_grt.tcl
 export FOOTPRINT_TCL         = $(PCR_ROOT)/flow/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(PCR_ROOT)/flow/floorplan/pins.tcl
 export POST_MACRO_PLACE_TCL  = $(PCR_ROOT)/flow/scan/scan_replace.tcl
@@ -71,17 +78,36 @@ export MACRO_ROWS_HALO_Y = 2.16
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Clock tree: time and repair on the built tree in the hook
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PCR_ROOT)/flow/cts/post_cts.tcl
-export PCR_SDC_FILE           = $(SDC_FILE)
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Clock tree: memory gates sized and placed first, early groups padded after,
+# then timing repaired on the built tree (doc/floorplan.rst, Clock tree)
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(PCR_ROOT)/flow/cts/pre_cts.tcl
+export POST_CTS_TCL            = $(PCR_ROOT)/flow/cts/post_cts.tcl
+export PCR_SDC_FILE            = $(SDC_FILE)
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export CLOCK_PAD_CELL          = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_DELAY         = 25
+export CLOCK_BALANCE_QUANTILE  = 0.97
+export CLOCK_BALANCE_TOLERANCE = 6
 
-# Global route: no repair on global-route parasitics.
-# At 110,000 cells its hold repair fixed about one endpoint a second, with
-# 5,600 failing. Repair on the routed database (make eco) is still open.
+# Global route: the stock repair is off, and post_grt.tcl repairs slew,
+# setup and hold on global-route parasitics instead, stopping when the tree
+# leaves more hold misses than GRT_HOLD_CAP
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PCR_ROOT)/flow/route/post_grt.tcl
+export GRT_SETUP_MARGIN        = 10
+export GRT_HOLD_MARGIN         = 15
+export GRT_HOLD_CAP            = 3000
 
-# Timing repair margins (ps)
-export SETUP_SLACK_MARGIN = 10
+# Routed repair (make eco): margins on extracted parasitics
+export PCR_ECO_DIR             = $(PCR_ROOT)/flow/eco
+export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 10
+
+# Timing repair margins on the built tree (ps)
+# On r2 the placement estimate read near-critical endpoints 52 ps (median)
+# better than extraction, and the global-route estimate read them 22 ps worse.
+# The tree's repair takes that median as its setup margin, and global route
+# repairs again with a small one.
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN  = 10

@@ -1,5 +1,8 @@
 # Timing repair on the built tree
 
+# Pad the early groups of sinks
+source [file join [file dirname $::env(POST_CTS_TCL)] balance_tree.tcl]
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PCR_SDC_FILE)

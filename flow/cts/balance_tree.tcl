@@ -1,0 +1,164 @@
+# Clock arrival balancing
+
+# The tree builder balances the clock gates' branches against the register
+# branches only coarsely, which left 100 ps of skew on placement parasitics.
+# Each early group of sinks gets a short chain of buffers ahead of the cell
+# that drives it: the clock gate for a gated group, the leaf buffer for free
+# registers. The target is a high quantile of the group means, or the latest
+# group on a clock of fewer than 21 groups. Groups later than the target are
+# left alone, so the insertion delay does not grow.
+
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
+set target_quantile $::env(CLOCK_BALANCE_QUANTILE)
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set stage_delay $::env(CLOCK_PAD_DELAY)
+
+# Find the clock port and the cell that heads a sink's group
+# A clock gate heads every sink below it. A free register's group is its
+# leaf buffer.
+proc group_head {iterm} {
+  set head ""
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 48 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$head eq "" ? "" : [list [$bterm getName] {*}$head]}]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    if {$head eq "" || $input_name eq "CLK"} {
+      set head [list $driver $input_name]
+    }
+    set input [$driver findITerm $input_name]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Collect the sinks of each clock with their arrivals
+proc group_arrivals {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin [$inst findITerm clk]
+    } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      set pin [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set head [group_head $pin]
+    if {$head eq ""} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    dict lappend groups $head $arrival
+  }
+  return $groups
+}
+
+# Put a chain of pad buffers ahead of a group's head
+proc pad_group {block head count master} {
+  lassign $head port inst pin_name
+  set input [$inst findITerm $pin_name]
+  set net [$input getNet]
+  set location [$inst getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clkpad_[incr ::clock_pad_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set pad_net [odb::dbNet_create $block "${name}_net"]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    $input connect $pad_net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set net $pad_net
+  }
+}
+
+# Take out the tree builder's delay buffers
+# They sit high in the tree, so each one makes a whole branch late. Padding
+# at the group heads below does their work without raising the latest group.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+  incr removed
+}
+puts "balance_tree: $removed delay buffers of the tree builder removed"
+
+# Pad the early groups, a few rounds so that each chain settles
+set ::clock_pad_count 0
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  set groups [group_arrivals $block]
+  set means [dict create]
+  dict for {head arrivals} $groups {
+    dict lappend means [lindex $head 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  if {$round == 1} {
+    set targets [dict create]
+    foreach port [lsort -unique [lmap head [dict keys $groups] {lindex $head 0}]] {
+      set sorted [lsort -real [dict get $means $port]]
+      set last [expr {[llength $sorted] - 1}]
+      set index [expr {$last < 20 ? $last : int($target_quantile * $last)}]
+      dict set targets $port [lindex $sorted $index]
+    }
+  }
+  set padded 0
+  dict for {head arrivals} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set deficit [expr {[dict get $targets [lindex $head 0]] - $mean}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    set count [expr {max(1, int($deficit / $stage_delay))}]
+    pad_group $block $head $count $pad_master
+    incr padded
+  }
+  dict for {port target} $targets {
+    set sorted [lsort -real [dict get $means $port]]
+    puts [format "balance_tree: round %d, %s, %d groups, target %.1f ps, earliest %.1f, latest %.1f" \
+      $round $port [llength $sorted] $target [lindex $sorted 0] [lindex $sorted end]]
+  }
+  puts "balance_tree: round $round, $padded groups padded"
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+}
+puts "balance_tree: $::clock_pad_count pad buffers of [$pad_master getName]"

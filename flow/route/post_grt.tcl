@@ -1,0 +1,43 @@
+# Repair on global-route parasitics
+
+# Reroute a step's changed nets after legalizing its new cells
+proc reroute_changes {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  estimate_parasitics -global_routing
+}
+
+# Report where the routed estimate starts
+estimate_parasitics -global_routing
+puts "post_grt: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# Fix slew and capacitance on the routed lengths
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+reroute_changes congestion_post_grt_design.rpt
+
+# Repair setup with the margin that extraction took from r2
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+reroute_changes congestion_post_grt_setup.rpt
+
+# Repair hold at both corners, unless the tree left too many misses for it
+# Hold repair here fixed about one endpoint a second on r2, so above the cap
+# it is left to the routed repair, and the count points at the tree.
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 \
+  -group_path_count [expr {$::env(GRT_HOLD_CAP) + 1}] -endpoint_path_count 1]]
+puts "post_grt: $hold_misses hold endpoints below zero (counted up to [expr {$::env(GRT_HOLD_CAP) + 1}])"
+if {$hold_misses > $::env(GRT_HOLD_CAP)} {
+  puts "post_grt: WARNING more than $::env(GRT_HOLD_CAP) hold misses, hold repair left to make eco"
+} else {
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+  reroute_changes congestion_post_grt_hold.rpt
+}
+
+puts "post_grt: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators -format end
