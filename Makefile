@@ -58,20 +58,20 @@ cts: place
 route: cts
 	$(ORFS) 5_2_route
 
-# Timing repair on the routed database, once for each route.
-# Not yet in the chain to final: on the full design its reroute of the
-# repaired nets restarted detailed routing with millions of markers.
+# Timing repair on the routed database, once for each route: threshold swaps
+# for setup and hold, which leave every wire as routed
 RESULTS = $(ROOT)/build/flow/results/asap7/pcr_engine/$(FLOW_VARIANT)
 ECO_DONE = $(RESULTS)/5_2_eco.done
 
 eco: route
-	@if [ -f $(ECO_DONE) ] && [ $(ECO_DONE) -nt $(RESULTS)/5_2_route_pre_eco.odb ]; then \
+	@if [ -f $(ECO_DONE) ] && [ $(ECO_DONE) -nt $(RESULTS)/5_2_route_pre_eco.odb ] && \
+	    [ $(RESULTS)/5_2_route_pre_eco.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
 	  echo "eco: the routed database is already repaired"; \
 	else \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_2_eco && touch $(ECO_DONE); \
 	fi
 
-final: route
+final: eco
 	$(ORFS) finish
 
 # Full sign-off in both modes, then the hand-off views and the project's own checks;

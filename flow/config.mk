@@ -96,13 +96,16 @@ export CLOCK_BALANCE_TOLERANCE = 6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PCR_ROOT)/flow/route/post_grt.tcl
 export GRT_SETUP_MARGIN        = 10
-export GRT_HOLD_MARGIN         = 15
+export GRT_HOLD_MARGIN         = 5
 export GRT_HOLD_CAP            = 3000
+export GRT_HOLD_ITERATIONS     = 1000
 
-# Routed repair (make eco): margins on extracted parasitics
+# Routed repair (make eco): threshold swaps only, with margins on extracted
+# parasitics; a cell slowed for hold keeps ECO_HOLD_SETUP_GUARD of setup slack
 export PCR_ECO_DIR             = $(PCR_ROOT)/flow/eco
 export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 10
+export ECO_HOLD_SETUP_GUARD    = 40
 
 # Timing repair margins on the built tree (ps)
 # On r2 the placement estimate read near-critical endpoints 52 ps (median)

@@ -25,14 +25,17 @@ reroute_changes congestion_post_grt_setup.rpt
 
 # Repair hold at both corners, unless the tree left too many misses for it
 # Hold repair here fixed about one endpoint a second on r2, so above the cap
-# it is left to the routed repair, and the count points at the tree.
+# it is left to the routed repair, and the count points at the tree. On r3
+# the first thousand iterations took hold TNS from -7.2 to -1.0 ns in ten
+# minutes, and the next 1,800 an hour without changing it, so the iterations
+# are capped.
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 \
   -group_path_count [expr {$::env(GRT_HOLD_CAP) + 1}] -endpoint_path_count 1]]
 puts "post_grt: $hold_misses hold endpoints below zero (counted up to [expr {$::env(GRT_HOLD_CAP) + 1}])"
 if {$hold_misses > $::env(GRT_HOLD_CAP)} {
   puts "post_grt: WARNING more than $::env(GRT_HOLD_CAP) hold misses, hold repair left to make eco"
 } else {
-  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_iterations $::env(GRT_HOLD_ITERATIONS) -verbose
   reroute_changes congestion_post_grt_hold.rpt
 }
 
