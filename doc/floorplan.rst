@@ -295,8 +295,11 @@ Each M2 to M5 stack is two cuts wide. In the first routed run the stacks were
 as wide as the M5 strap, so every rail crossing put a 0.77 um pad on M3 and
 M4: most M3 tracks under the straps were closed, M3 reached 59% use, and the
 router's last spacing markers stood between those pads and signal wires. A
-stack carries a few microamperes, so two cuts (about 26 ohm for the stack)
-drop far less than 0.1 mV. The M6 to M7 cuts stand 80 nm apart, because
+stack carries 6 uA on average (131.5 mA a rail over about 21,000 stacks), and
+two cuts give the stack about 23 ohm against about 3 ohm before, so the
+average stack drops 0.14 mV. At the cells that draw most the drop is larger:
+on r2's placement the two-cut stacks raised the worst drop from 10.68 to
+12.87 mV on VDD and from 10.05 to 12.39 mV on VSS, inside the 14 mV limit. The M6 to M7 cuts stand 80 nm apart, because
 pdngen's default of 34 nm breaks the V6 spacing rule. The output macros' M4
 supply pins are joined to the M5 straps above them. Each coefficient bank
 draws about 5 mA from 6 x 11 um and gets its own denser M5 (three 0.6 um
@@ -333,28 +336,31 @@ the cycles. At 1.345 pJ an edge that adds 1.493 mW a macro.
 only sources, and the script reports the worst drop at a cell. It fails when
 either rail drops more than 2%.
 
-==================================  ==============================
-Result (base run)                   Value
-==================================  ==============================
-Logic power                         32.60 mW
-Macro power, 12 macros              59.46 mW
-Total                               92.06 mW, 131.5 mA a rail
-VDD worst drop at a cell            11.05 mV, 1.58%
-VDD average drop                    6.17 mV
-VSS worst drop at a cell            10.26 mV, 1.47%
-VSS average drop                    5.95 mV
-Limit                               2% a rail (14 mV)
-==================================  ==============================
+==================================  ==================  ==================
+Result                              r2 (wide stacks)    r3 (two-cut stacks)
+==================================  ==================  ==================
+Logic power                         32.60 mW            32.50 mW
+Macro power, 12 macros              59.46 mW            59.46 mW
+Total                               92.06 mW            91.96 mW
+Current a rail                      131.5 mA            131.4 mA
+VDD worst drop at a cell            11.05 mV, 1.58%     11.52 mV, 1.65%
+VDD average drop                    6.17 mV             6.20 mV
+VSS worst drop at a cell            10.26 mV, 1.47%     12.23 mV, 1.75%
+VSS average drop                    5.95 mV             6.02 mV
+Limit                               2% a rail (14 mV)   2% a rail (14 mV)
+==================================  ==================  ==================
 
 The M7 share is as large as it can be. The width table allows only
 minimum-width wires between reserved tracks, and every free track already
 carries a strap. M5 therefore sets the vertical conductance, and its 0.792 um
-straps, a width from the layer's table, give 27.5% of M5 a rail. With them the
-worst drop is 1.58%, 0.42 points (about 3 mV) inside the limit, and that
-margin must also cover the clock tree, which the estimate leaves out. M6 is
-kept sparse (5.3% a rail) because it only joins M5 to M7 and its tracks are
-left to signals. No estimate with another M5 share is on record. The drop of
-the routed block is given by the final run record.
+straps, a width from the layer's table, give 27.5% of M5 a rail. With the
+two-cut stacks the worst drop is 1.75%, 0.25 points (about 1.8 mV) inside the
+limit, and that margin must also cover the clock tree, which the estimate
+leaves out. Four cuts a stack would halve the stack resistance and keep the
+pads narrow, but no estimate of that is on record. M6 is kept sparse (5.3% a
+rail) because it only joins M5 to M7 and its tracks are left to signals. No
+estimate with another M5 share is on record. The drop of the routed block is
+given by the final run record.
 
 Taps and scan flip-flops
 ------------------------
@@ -376,19 +382,64 @@ Clock trees
 
 Both clocks enter at the south centre on M5, ``clk`` beside ``rst_n`` and
 ``pclk`` beside ``presetn``, so the roots sit under the middle of the core.
-The trees are built from ``BUFx12_ASAP7_75t_L`` only, with clock wires
-estimated on M5 (19 ohm/um, where the platform's default estimate is
-51 ohm/um) and routed on M4 to M7. Every register group with an enable,
-and every memory macro, is clocked through its own ICG behind the
-``clock_gate`` wrapper, so no macro clock pin sits on the tree itself: each
-macro hangs on its gate, and the gate's clock input is a sink of the register
-tree. The tree builder nevertheless puts the gates' inputs (112 in the main
-run) on a tree of their own and the ungated registers' clusters (3,556) on
-another, and balances the two with delay buffers (61 in the main run).
+``core_clk`` reaches 11,432 registers and 12 memories. Every register group
+with an enable and every memory is clocked through its own ICG behind the
+``clock_gate`` wrapper, 112 gates in all, and 7,864 of the registers (69%)
+sit behind one. The tree is built in four steps.
 
-The SDC is read again once the tree exists, so that port budgets count from
-the mean clock arrival, and setup and hold are then repaired at the slow and
-fast corners. In the main run the slow-corner insertion delay of ``core_clk``
-spread from 333 to 447 ps (114 ps of skew, placement parasitics), almost all
-of it between gated and ungated branches; ``apb_clk`` spread 19 ps. The run
-record gives the routed figures.
+#. ``flow/cts/pre_cts.tcl`` sizes each memory's gate to ``ICGx4_ASAP7_75t_L``
+   and places it at the memory's clock pin. A memory gate drives the 25 fF
+   clock pin alone, and the tree builder skips a net with one sink, so an
+   ``ICGx1`` took 150 to 190 ps there.
+#. The tree builder (``clock_tree_synthesis``) builds the trees from
+   ``BUFx12_ASAP7_75t_L`` with clock wires estimated on M5 (19 ohm/um, where
+   the platform's default estimate is 51 ohm/um). It puts the gates' clock
+   inputs on one tree and the free registers' clusters on another, builds a
+   tree below each gate, and inserts delay buffers to balance the two.
+#. ``flow/cts/balance_tree.tcl`` takes the builder's delay buffers out and
+   pads each early group of sinks instead. A group is every sink below one
+   gate, or the registers on one leaf buffer. The script measures each
+   group's mean arrival at the slow corner with placement parasitics, and
+   takes a target for each clock: the 97th percentile of the group means, or
+   the latest group on a clock of fewer than 21 groups. Every group more than
+   6 ps early gets a chain of ``BUFx4_ASAP7_75t_L`` ahead of its gate or leaf
+   buffer, one buffer for each 25 ps. The buffers are legalized and the
+   groups measured again until none is early. Groups later than the target
+   are left alone, so the insertion delay does not grow.
+#. ``flow/cts/post_cts.tcl`` reads the SDC again, so that port budgets count
+   from the mean clock arrival, and repairs setup and hold at the slow and
+   fast corners.
+
+The builder's delay buffers sat high in the tree, so each of them made a
+whole branch late, and it balanced the gates' tree against the registers'
+tree as two averages. A group's own arrival also depends on the tree below
+its gate (two levels below a gate of 318 registers, none below a memory
+gate), so in the first routed run (r2) the groups spread over 114 ps after
+the tree and 205 ps routed.
+
+The clock wires are routed on M4 to M7, as the platform sets for clock nets.
+In r2 the routed spread grew mostly where the router took clock nets around
+the crowded region between the output macros, and half the clock wire lay on
+M2 and M3, much of it in pin access. The two-cut grid stacks leave those
+layers more room.
+
+=================================  =====================  ====================
+Figure, slow corner,               r2                     r3
+placement parasitics
+=================================  =====================  ====================
+``core_clk`` insertion             333.2 to 447.0 ps      342.7 to 373.8 ps
+``core_clk`` skew                  113.8 ps               31.1 ps
+``apb_clk`` insertion, skew        160.8 to 179.7 ps      179.9 to 192.1 ps,
+                                                          12.2 ps
+Delay or pad buffers               61 delay buffers       952 pad buffers
+Clock buffers and inverters        1,548                  2,468
+Hold buffers after the tree        8,572                  8,554
+=================================  =====================  ====================
+
+The targets for the routed block are a ``core_clk`` skew of at most 50 ps
+over every register and memory clock pin, and an insertion delay under
+300 ps, both at the slow corner, and ``make check-db`` fails when either is
+missed. The tree above meets the skew target on placement parasitics but not
+the insertion target: the root is at the south edge, and the farthest
+registers are about 290 um of wire away. The run record gives the routed
+figures.

@@ -127,10 +127,12 @@ foreach {clock port} {core_clk clk apb_clk pclk} {
 
   # Take the insertion delay at every register and memory clock pin
   set pins [all_registers -clock $clock -clock_pins]
+  set names [lmap pin $pins {get_full_name $pin}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
       set pin [get_pins -quiet [$inst getName]/clk]
-      if {[llength $pin] > 0 && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      if {[llength $pin] > 0 && [get_full_name $pin] ni $names
+          && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
         lappend pins $pin
       }
     }

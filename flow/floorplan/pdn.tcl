@@ -55,7 +55,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch
 # Each M2 to M5 stack takes two cuts a level. Stacks as wide as the M5 strap
 # put 0.77 um pads on M3 and M4 at every rail crossing, which closed most M3
 # tracks under the straps and left the router's spacing markers beside them.
-# Two cuts carry a stack's few microamperes with a drop far below 0.1 mV.
+# On r2's placement the two-cut stacks raised the worst drop from 10.7 to
+# 12.9 mV, inside the 14 mV limit.
 # The M6 to M7 cuts stand 80 nm apart, since pdngen's default 34 nm breaks
 # the V6 spacing rule.
 add_pdn_connect -grid core -layers {M1 M2}
