@@ -1,4 +1,4 @@
-# Layout picture
+# Layout, placement and clock pictures
 
 REPORT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 REPORT_KIT   := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -14,7 +14,7 @@ LAYOUT_LEFS = $(REPORT_ROOT)/build/platform/asap7_7m/lef/asap7_tech_1x_201209_7m
               $(REPORT_KIT)/lef/fakeram_32x46.lef \
               $(REPORT_KIT)/lef/fakeram_256x128.lef
 
-.PHONY: layout-png
+.PHONY: layout-png placement-png clock-png
 
 # Draw from the GDS when one is given, otherwise from a DEF of the database
 layout-png:
@@ -22,3 +22,30 @@ layout-png:
 	  $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS),--odb $(LAYOUT_ODB)) --png $(LAYOUT_PNG) \
 	  --work $(REPORT_ROOT)/build/report --lyt $(REPORT_KIT)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# Placement by unit
+PLACEMENT_ODB ?= build/flow/results/asap7/pcr_engine/base/3_place.odb
+PLACEMENT_PNG ?= runs/placement.png
+
+placement-png:
+	openroad -python -no_init -threads 2 $(REPORT_ROOT)/flow/report/placement_png.py $(PLACEMENT_ODB) $(PLACEMENT_PNG)
+
+# Core clock arrivals at the slow corner
+# Set CLOCK_SPEF empty to measure a placed or clock-tree database on the
+# placement estimate instead.
+CLOCK_ODB      ?= build/flow/results/asap7/pcr_engine/base/6_final.odb
+CLOCK_SPEF     ?= build/flow/results/asap7/pcr_engine/base/6_final.spef
+CLOCK_ARRIVALS ?= build/report/clock_arrivals.txt
+CLOCK_PNG      ?= runs/clock_arrivals.png
+REPORT_LIBS     = $$($(MAKE) --no-print-directory -s -C $(or $(FLOW_HOME),/opt/orfs/flow) \
+                    DESIGN_CONFIG=$(REPORT_ROOT)/flow/config.mk print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+clock-png:
+	mkdir -p $(dir $(CLOCK_ARRIVALS))
+	rm -f $(CLOCK_ARRIVALS)
+	ARRIVAL_ODB=$(CLOCK_ODB) ARRIVAL_SPEF=$(CLOCK_SPEF) ARRIVAL_OUT=$(CLOCK_ARRIVALS) \
+	ARRIVAL_SDC=$(REPORT_ROOT)/flow/constraints/pcr_engine.sdc \
+	ARRIVAL_SETRC=$(REPORT_ROOT)/build/platform/asap7_7m/setRC.tcl ARRIVAL_LIBS="$(REPORT_LIBS)" \
+	openroad -exit -no_init -threads 2 $(REPORT_ROOT)/flow/report/clock_arrivals.tcl
+	python3 $(REPORT_ROOT)/flow/report/clock_histogram.py $(CLOCK_ARRIVALS) $(CLOCK_PNG) \
+	  --title "core_clk arrival at SS without derate, $(notdir $(CLOCK_ODB)), $(if $(CLOCK_SPEF),$(notdir $(CLOCK_SPEF)),placement estimate)"
