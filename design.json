@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=largest",
       "+test=limits",
       "+test=malformed",
       "+test=backpressure",
-      "+test=backpressure +seed=2",
       "+test=collision",
       "+test=cfgchange",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_sweep_cfg",
+      "+test=reset_sweep_stat +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -184,3 +184,43 @@ Second review
        egress for all three beats of the column.
      - ``test=limits``: 76 cancelling columns, 228 beats with the flag,
        bit-exact against the model
+
+Found in verification
+---------------------
+
+The reset sweeps found the fault below. It shows only inside the design, so it
+was measured in a simulation that watches the handshake registers of
+``apb_regs``, which the bench itself must not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``rst_n`` held for its minimum of four ``clk`` cycles cuts a status
+       request raised on ``clk`` edge 1, 2 or 3 of the reset. The APB
+       synchronizer still catches the short pulse, and the core raises its
+       next request before the first is acknowledged. The status handshake
+       then carries two requests and takes a word every 10 ns instead of
+       every 30 ns, in some runs less than 0.1 ns after the core loaded it.
+       The crossing's 0.9 ns maximum delay and untimed hold rest on held
+       data, so a CORE_CONFIG or counter value can be torn. The state lasts
+       until a later reset happens to clear it. The ports show no error in
+       RTL simulation.
+     - serious
+     - Open, because the RTL is frozen. The minimum length of ``rst_n`` has
+       to cover the APB synchronizer too. A request cut on edge 4 can be
+       acknowledged up to 10 ns later and is seen by the core 1.8 ns after
+       that, which takes 14 ``clk`` cycles. Three ``pclk`` cycles (17
+       ``clk`` cycles) need no RTL change. In the status sweep over 12
+       seeds, 12 cycles or more never reached the two-request state, and 10
+       or 11 cycles did. A core that kept a raised request through its reset
+       until acknowledged would also remove it.
+     - ``test=reset_sweep_stat`` checks the ports at the four-cycle minimum.
+       Each of its steps starts from a 24-cycle ``rst_n``, so that it meets
+       a normal transfer. No run checks the two-request state itself.

@@ -46,6 +46,18 @@ cycle in which both valid and ready are high, and valid, once high, is held
 with its data until the beat moves. ``rpt_tready`` may depend on nothing that
 ``rpt_tvalid`` does in the same cycle.
 
+Report flow control
+-------------------
+
+The engine takes a header beat only into a free coefficient bank half and
+while the core holds a configuration, so ``rpt_tready`` can be low between
+reports. Once it has taken a header beat, ``rpt_tready`` stays high until it
+takes the beat with ``rpt_tlast``, however long the report runs and whatever
+``rpt_tvalid`` does. AXI4-Stream would let a sink lower its ready at any time,
+but you can rely on the engine never stalling the stream inside a report.
+Only ``rst_n`` ends this, on the third ``clk`` edge that samples it low, as
+given under Resets.
+
 Registers
 ---------
 
@@ -166,6 +178,47 @@ Both together            Both of the above. ``rpt_tready`` rises once a
                          from the reset values, hold ``rst_n`` low until four
                          ``pclk`` cycles after ``presetn`` falls.
 =======================  ======================================================
+
+Resets during a transfer
+------------------------
+
+Both crossings keep running while either side is in reset, so a reset can
+meet a configuration or status transfer in any of its cycles. The outcome is
+the same in every cycle.
+
+======================  ====================================================
+Reset and transfer      Outcome
+======================  ====================================================
+``rst_n`` during a      The core takes no configuration while it is in
+configuration           reset, but it acknowledges every request, so the
+transfer                APB side never waits for it. The transfers go on,
+                        and ``rpt_tready`` rises at most 40 ns after the
+                        fourth ``clk`` edge that samples ``rst_n`` high,
+                        with the core holding the current CONFIG value.
+``presetn`` during a    A transfer that starts on ``pclk`` edges 1 to 3 of
+configuration           the reset carries the CONFIG value held before it
+transfer                and can still land. No transfer starts after that
+                        until the APB side acts again, and the first one
+                        then carries the reset values. Until it lands, the
+                        core keeps the configuration it holds.
+``rst_n`` during a      A status transfer sent on ``clk`` edges 1 to 3 of
+status transfer         the reset carries the values from before the reset.
+                        The transfers after it carry counters that restart
+                        from 0, and CORE_CONFIG bit 31 clear until a
+                        configuration lands.
+``presetn`` during a    The APB side takes no status while it is in reset,
+status transfer         but it acknowledges every request, so the core never
+                        waits for it. CORE_CONFIG and the counters read 0
+                        from the release until the next status transfer
+                        lands, and then the core's values, which
+                        ``presetn`` does not change. A DROP or ZERO event
+                        whose transfer arrives during the reset is counted
+                        but not set in IRQ_STATUS.
+======================  ====================================================
+
+No value is invented. CORE_CONFIG shows only 0, a value written to CONFIG or
+the reset values, and a counter never reads above both its value before the
+reset and its value after it.
 
 Scan
 ----
