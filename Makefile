@@ -77,10 +77,12 @@ final: eco
 # Full sign-off in both modes, then the hand-off views and the project's own checks;
 # every check runs before the verdict
 SIGNOFF_OUT = $(ROOT)/build/signoff/pcr_engine
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in views check-scan check-xprop check-layers check-vt check-db check-bench-figures; do \
 	  $(MAKE) --no-print-directory $$check BENCH_LOG_DIR=$(SIGNOFF_OUT)/bench || { echo "signoff: $$check FAILED" >&2; status=1; }; \
 	done; \

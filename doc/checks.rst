@@ -31,7 +31,8 @@ Target               Variable        Default input
 ===================  ==============  ====================================================
 check-scan           NETLIST         final netlist ``6_final.v``
 check-xprop          XPROP_NETLIST   synthesized netlist ``1_2_yosys.v``
-check-layers         CHECK_GDS       final layout ``6_final.gds``
+check-layers         CHECK_GDS,      final layout ``6_final.gds``, and the LEF
+                     CHECK_LEF       abstract ``build/views/pcr_engine.lef``
 check-vt             CHECK_ODB       final database ``6_final.odb``
 check-db             CHECK_ODB       final database ``6_final.odb``, with
                      CHECK_SPEF      ``6_final.spef`` when it exists
@@ -66,14 +67,22 @@ check-xprop          Four-state Icarus run of the netlist from    Idle inputs, o
                      or Z for 2 us after the later release.
 check-layers         Counts shapes and labels on M8, M9, V7 and   The memory macros have no layout in the
                      V8, and M7 shapes that overlap a reserved    kit, so only their abstracts' pins and
-                     track. Passes when both counts are 0.        obstructions are seen, and those stop at M4.
+                     track. In the LEF abstract, counts reserved  obstructions are seen, and those stop at M4.
+                     tracks under an M7 obstruction or pin,       ``make views`` builds the abstract first.
+                     other M7 tracks left open, and M7 shapes of
+                     the GDS outside the abstract's obstructions
+                     and pins. Passes when every count is 0.
 check-vt             Counts standard cells and their area by      Fillers, taps and macros are left out.
                      threshold voltage. Passes when SLVT is at
                      most 25% of the cells.
-check-db             Utilization of the core, and for each        Figures only. The pass rule is that both
-                     clock the register sinks, the insertion      trees are built and measured. The skew is
-                     delay (least, mean, greatest) and the skew   the spread of insertion delay over all
-                     at the slow corner.                          sinks, not the skew of each timing path.
+check-db             Utilization of the core, and for each        The skew is the spread of insertion delay
+                     clock the register and memory sinks, the     over all sinks, not the skew of each timing
+                     insertion delay (least, mean, greatest) and  path.
+                     the skew at the slow corner. Passes when
+                     both trees are built and ``core_clk`` has
+                     at most 50 ps of skew (``CHECK_SKEW_LIMIT``)
+                     and less than 300 ps of insertion
+                     (``CHECK_INSERTION_LIMIT``).
 check-bench-figures  Reads the ``FIGURE`` lines of a bench log    The goals themselves are judged by
                      folder and prints ``bench_sustained_pct``    sign-off.
                      and ``bench_report_cycles``. Passes when
@@ -155,9 +164,17 @@ check-layers         M7 wires on free tracks only                         pass
 check-layers         an M7 wire on a reserved track                       fail, 1 M7 shape on a reserved track
 check-layers         an M7 strap overlapping a reserved track             fail, 1 M7 shape on a reserved track
 check-layers         a shape on M8 and one on V7                          fail, 2 shapes on removed layers
+check-layers         an abstract that leaves every reserved track open    pass
+check-layers         an abstract with an obstruction on a reserved track  fail, 1 reserved tracks obstructed
+check-layers         an abstract that leaves two other tracks open        fail, 2 other tracks open
+check-layers         a GDS M7 wire beside a reserved track, outside the   fail, 1 GDS M7 shapes outside the abstract
+                     abstract
+check-layers         an abstract with an M7 ``POLYGON``                   fail, a POLYGON on M7
+check-layers         abstract missing                                     fail, absent.lef is missing
 check-vt             placed case with clock trees                         pass
 check-vt             most cells moved to SLVT                             fail, over the 25% limit
 check-db             placed case with clock trees                         pass
+check-db             placed case with clock trees, skew limit 0 ps        fail, clock tree targets missed
 check-db             placed case without clock trees                      fail, 2 clocks without a built tree
 check-db             constraints file missing                             fail, file is missing
 check-bench-figures  both figures present                                 pass
@@ -173,6 +190,7 @@ targets: outline and aspect ratio, utilization at the floorplan, macro
 orientation (R0, R180, MX or MY only), places, halos and overlaps, pin sides
 and layers, no routing layer above M7, no supply or pin shape on a reserved
 M7 track and every reserved track blocked, and the ten chains with their
-clocks, lengths and balance. Read on the floorplan database, where no chain
-is stitched yet, it fails on all ten chains, which is how it was seen to
-fail.
+clocks, lengths, balance and a buffer on every ``scan_out`` port. Read on the
+floorplan database, where no chain is stitched yet, it fails on all ten
+chains, and read on r2's placed database, whose stitch put no port buffers
+in, it misses seven ``scan_out`` ports, which is how it was seen to fail.
