@@ -213,14 +213,22 @@ was measured in a simulation that watches the handshake registers of
        until a later reset happens to clear it. The ports show no error in
        RTL simulation.
      - serious
-     - Open, because the RTL is frozen. The minimum length of ``rst_n`` has
-       to cover the APB synchronizer too. A request cut on edge 4 can be
-       acknowledged up to 10 ns later and is seen by the core 1.8 ns after
-       that, which takes 14 ``clk`` cycles. Three ``pclk`` cycles (17
-       ``clk`` cycles) need no RTL change. In the status sweep over 12
-       seeds, 12 cycles or more never reached the two-request state, and 10
-       or 11 cycles did. A core that kept a raised request through its reset
-       until acknowledged would also remove it.
-     - ``test=reset_sweep_stat`` checks the ports at the four-cycle minimum.
-       Each of its steps starts from a 24-cycle ``rst_n``, so that it meets
-       a normal transfer. No run checks the two-request state itself.
+     - ``rst_n`` must now be held for at least four ``clk`` cycles and at
+       least three ``pclk`` cycles (17 ``clk`` cycles), with no RTL change.
+       A request cut on edge 4 can be acknowledged up to 10 ns later and is
+       seen by the core 1.8 ns after that, so 14 ``clk`` cycles are needed,
+       and ``presetn`` needs three of its four cycles by the same count. The
+       specification derives both under Resets. A core that kept a raised
+       request through its reset until acknowledged would also remove the
+       fault.
+     - ``test=reset_sweep_cfg`` and ``test=reset_sweep_stat`` hold every
+       ``rst_n`` for exactly 17 ``clk`` cycles and fail on any other count,
+       over every edge of both handshakes, alone and with ``presetn``. Each
+       status step starts from a 17-cycle ``rst_n``. In the watching
+       simulation over four seeds of the status sweep, status requests came
+       10 ns apart in every seed at 4 and 10 cycles, and no closer than
+       about 20 ns (four ``pclk`` cycles) at 14 and 17 cycles. The sweep
+       passed at 4 cycles as well, because every word still lands whole in
+       RTL simulation, so no bench run checks the state itself. Sign-off
+       ``bench`` passes all 12 runs, and ``coverage`` reaches 100% of lines
+       and 99.2% of branches.

@@ -131,8 +131,14 @@ Two reports with the same tag                        Both are computed. The tag 
 Resets
 ------
 
-Each reset must be held low for at least four cycles of its own clock, while
-that clock runs. The two may be asserted in any order and overlap in any way.
+Hold ``rst_n`` low for at least four ``clk`` cycles and at least three
+``pclk`` cycles, which is 17 ``clk`` cycles at the nominal periods, and
+``presetn`` low for at least four ``pclk`` cycles. Both clocks must run
+throughout. The ``pclk`` cycles of ``rst_n`` let a status transfer that the
+reset cuts finish on the APB side before the core starts the next one. A
+shorter ``rst_n`` can leave the status handshake with two requests in flight,
+which the ports do not show but which can tear a status word. The two resets
+may be asserted in any order and overlap in any way.
 
 =======================  ======================================================
 Event                    What the ports show

@@ -381,12 +381,42 @@ first edge at which the domain acts again is edge 4 after the first edge that
 samples the reset high, so a handshake output register can rise on that edge
 at the earliest.
 
-A reset must be held for at least four cycles of its own clock: two for the
+Each reset must be held for at least four cycles of its own clock: two for the
 synchronizer (an asynchronous edge may be missed by the first sample), one
-for the distribution register and one for the registers. Both domains'
-handshakes are safe at any reset length, since each reset clears only the
-request it sends. The interface specification gives what each reset alone
-does at the ports.
+for the distribution register and one for the registers.
+
+The reset must also outlast the handshake request that it clears on edge 4.
+If the receiver sampled that request before it fell, its acknowledge still
+rises, up to two receiver cycles after edge 4, and reaches the sender's
+synchronizer output two sender edges later. The sender raises its next
+request on edge 4 after the release at the earliest. If the stale
+acknowledge arrives after that request, the sender takes it as the answer to
+the new request, and the handshake then carries two requests until a later
+reset clears it. Words then cross up to three times as often, some of them
+less than 0.1 ns after they are loaded, although the timing of the crossing
+rests on data that is held stable. With a reset sampled low on N edges, the
+next request rises on edge N + 4, so the stale acknowledge must reach the
+synchronizer output by edge N + 3. For a sender period T_s and a receiver
+period T_r that gives N >= floor(2 T_r / T_s) + 3.
+
+===========  ==================  ===========  ==========  ===================
+Reset        Request it clears   Answered by  Bound on N  Minimum length
+===========  ==================  ===========  ==========  ===================
+``rst_n``    status              APB side     14 clk      4 clk and 3 pclk
+                                                          cycles (17 clk)
+``presetn``  configuration       core         3 pclk      4 pclk cycles
+===========  ==================  ===========  ==========  ===================
+
+For ``rst_n``, a status request cut on clk edge 4 is acknowledged up to 10 ns
+later and seen by the core 1.8 ns after that, on clk edge 17 at the latest, so
+at least 14 clk cycles are needed. Three ``pclk`` cycles (15 ns) cover this
+whenever the ``pclk`` period is at least three ``clk`` periods, and they are
+17 ``clk`` cycles at the nominal periods. For ``presetn``, the core
+acknowledges a cut configuration request within 1.8 ns, and the APB
+synchronizer output shows it on pclk edge 6 at the latest, so the four cycles
+of the synchronizer path already cover it. The lengths apply in mode
+``func``. The interface specification gives what each reset alone does at
+the ports.
 
 After either reset the configuration is sent again by the running handshake.
 The core holds no configuration after ``rst_n`` and keeps ``rpt_tready`` low
