@@ -30,7 +30,7 @@ proc vt_swap_setup {margin passes path_count} {
     set cells [dict create]
     foreach end $ends {
       foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
+        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} {
           continue
         }
         set cell [get_cells -quiet -of_objects $pin]
@@ -66,6 +66,7 @@ proc vt_swap_setup {margin passes path_count} {
 }
 
 # Hold repair by threshold swaps
+# Only instance pins are taken from a path: a top-level port has no cell.
 # A cell on a failing hold path goes to the next slower flavour (SL to L,
 # L to R) when every path through it keeps setup_guard of setup slack.
 # Clock tree cells are left alone.
@@ -95,8 +96,9 @@ proc vt_swap_hold {margin setup_guard passes path_count} {
     set outputs [dict create]
     foreach end $ends {
       foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
-          dict set outputs [get_full_name $pin] $pin
+        set name [get_full_name $pin]
+        if {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+          dict set outputs $name $pin
         }
       }
     }
