@@ -86,7 +86,7 @@ export POST_CTS_TCL            = $(PCR_ROOT)/flow/cts/post_cts.tcl
 export PCR_SDC_FILE            = $(SDC_FILE)
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 export CLOCK_PAD_CELL          = BUFx4_ASAP7_75t_L
-export CLOCK_PAD_DELAY         = 25
+export CLOCK_PAD_DELAY         = 28
 export CLOCK_BALANCE_QUANTILE  = 0.97
 export CLOCK_BALANCE_TOLERANCE = 6
 
@@ -99,6 +99,7 @@ export GRT_SETUP_MARGIN        = 10
 export GRT_HOLD_MARGIN         = 5
 export GRT_HOLD_CAP            = 3000
 export GRT_HOLD_ITERATIONS     = 1000
+export GRT_BALANCE             = 0
 
 # Routed repair (make eco): threshold swaps only, with margins on extracted
 # parasitics; a cell slowed for hold keeps ECO_HOLD_SETUP_GUARD of setup slack

@@ -6,13 +6,16 @@
 # that drives it: the clock gate for a gated group, the leaf buffer for free
 # registers. The target is a high quantile of the group means, or the latest
 # group on a clock of fewer than 21 groups. Groups later than the target are
-# left alone, so the insertion delay does not grow.
+# left alone, so the insertion delay does not grow. The script runs after the
+# tree on placement parasitics, and again after global routing on its own
+# parasitics (CLOCK_BALANCE_PARASITICS), where new pads are routed at once.
 
 set block [ord::get_db_block]
 set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
 set target_quantile $::env(CLOCK_BALANCE_QUANTILE)
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set stage_delay $::env(CLOCK_PAD_DELAY)
+set parasitics [expr {[info exists ::env(CLOCK_BALANCE_PARASITICS)] ? $::env(CLOCK_BALANCE_PARASITICS) : "placement"}]
 
 # Find the clock port and the cell that heads a sink's group
 # A clock gate heads every sink below it. A free register's group is its
@@ -81,6 +84,9 @@ proc pad_group {block head count master} {
   set location [$inst getLocation]
   for {set index 0} {$index < $count} {incr index} {
     set name "clkpad_[incr ::clock_pad_count]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+      set name "clkpad_[incr ::clock_pad_count]"
+    }
     set buffer [odb::dbInst_create $block $master $name]
     set pad_net [odb::dbNet_create $block "${name}_net"]
     $pad_net setSigType CLOCK
@@ -99,8 +105,8 @@ proc pad_group {block head count master} {
 # They sit high in the tree, so each one makes a whole branch late. Padding
 # at the group heads below does their work without raising the latest group.
 set removed 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
+foreach inst [expr {$parasitics eq "placement" ? [$block getInsts] : {}}] {
+  if {![string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
     continue
   }
   set upstream [[$inst findITerm A] getNet]
@@ -124,7 +130,8 @@ puts "balance_tree: $removed delay buffers of the tree builder removed"
 # Pad the early groups, a few rounds so that each chain settles
 set ::clock_pad_count 0
 for {set round 1} {$round <= 5} {incr round} {
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
+  report_worst_slack -min -digits 1
   set groups [group_arrivals $block]
   set means [dict create]
   dict for {head arrivals} $groups {
@@ -139,26 +146,35 @@ for {set round 1} {$round <= 5} {incr round} {
       dict set targets $port [lindex $sorted $index]
     }
   }
-  set padded 0
+  set pads {}
   dict for {head arrivals} $groups {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set deficit [expr {[dict get $targets [lindex $head 0]] - $mean}]
-    if {$deficit <= $tolerance} {
-      continue
+    set count [expr {int(round($deficit / $stage_delay))}]
+    if {$deficit > $tolerance && $count > 0} {
+      lappend pads $head $count
     }
-    set count [expr {max(1, int($deficit / $stage_delay))}]
-    pad_group $block $head $count $pad_master
-    incr padded
   }
   dict for {port target} $targets {
     set sorted [lsort -real [dict get $means $port]]
     puts [format "balance_tree: round %d, %s, %d groups, target %.1f ps, earliest %.1f, latest %.1f" \
       $round $port [llength $sorted] $target [lindex $sorted 0] [lindex $sorted end]]
   }
-  puts "balance_tree: round $round, $padded groups padded"
-  if {$padded == 0} {
+  puts "balance_tree: round $round, [expr {[llength $pads] / 2}] groups padded"
+  if {[llength $pads] == 0} {
     break
   }
+
+  # Add the pads, legalize them and route them when global routes exist
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+  foreach {head count} $pads {
+    pad_group $block $head $count $pad_master
+  }
   detailed_placement
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental
+  }
 }
 puts "balance_tree: $::clock_pad_count pad buffers of [$pad_master getName]"

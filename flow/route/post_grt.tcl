@@ -15,6 +15,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -format end
 
+# Balance the clock groups again on global-route parasitics (GRT_BALANCE)
+# Routed clock nets take longer ways than the placement estimate assumes: on
+# r3 the sinks spread 117 ps on global-route parasitics against 31 ps after
+# the tree. On r4 this step brought the group means within 54 ps, but the
+# next parasitics estimate stopped with EST-0104, so it is off by default.
+if {$::env(GRT_BALANCE)} {
+  set ::env(CLOCK_BALANCE_PARASITICS) global_routing
+  source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] .. cts balance_tree.tcl]
+  estimate_parasitics -global_routing
+}
+
 # Fix slew and capacitance on the routed lengths
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 reroute_changes congestion_post_grt_design.rpt
