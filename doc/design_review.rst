@@ -232,3 +232,244 @@ was measured in a simulation that watches the handshake registers of
        RTL simulation, so no bench run checks the state itself. Sign-off
        ``bench`` passes all 12 runs, and ``coverage`` reaches 100% of lines
        and 99.2% of branches.
+
+Clock tree and grid review
+--------------------------
+
+The new clock-tree plan (memory gates sized to ``ICGx4_ASAP7_75t_L`` at their
+clock pins, the tree builder's delay buffers removed, early groups padded with
+``BUFx4_ASAP7_75t_L`` chains to the 97th percentile of the group means, repair
+with a 50 ps setup margin, repair at global route, and routed repair by Vt
+swaps and hold buffers) and the grid change (two-cut M2 to M5 stacks, bank M5
+pairs kept off the long edges) were reviewed against the requirements. The
+figures come from single-corner OpenROAD sessions on r3's clock-tree database
+with placement parasitics, on r2's frozen databases with their extracted SPEF,
+and from the logs of r3's tree and global-route steps. The IR figures were
+taken with ``flow/power/ir_estimate.tcl`` on r2's placement, with the grid
+rebuilt by each version of ``flow/floorplan/pdn.tcl``. The rebuild was checked
+first: the old script gave the stored grid's figures again (10.68 and
+10.05 mV). ``vt_swap.tcl`` and ``repair_routed.tcl`` changed while the review
+ran, and rows C6 and C13 cover both versions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``balance_tree.tcl`` matches ``delaybuf_*`` against the full instance
+       name, so it keeps every delay buffer inside a module. In r3 the tree
+       builder inserted 44 delay buffers (CTS-0037), the script removed 15, and
+       29 remain. Two of them, ``u_acc/delaybuf_16_core_clk`` and
+       ``u_acc/delaybuf_17_core_clk`` (26.1 and 28.4 ps at SS), stand ahead of
+       the snapshot gate of beam 7. Their branches keep the builder's coarse
+       balance, which the step and the new clock-tree section say is taken out.
+     - minor
+     - Match on the last component of the name. Print the number removed
+       against the builder's total, and stop when they differ.
+     - Fixed after r3 (9b484e3): the script matches the last component of
+       the name, and in r4's tree it removed all 44. r3 kept 29.
+   * - C2
+     - A pad is assumed to add 25 ps, and every early group gets at least one.
+       At SS a pad takes 28.1 ps (median, 25.5 to 43.4 ps), so chains
+       overshoot. After four rounds the median core group sits at 373.2 ps
+       against a 368.4 ps target, and 214 of 476 groups are more than 6 ps
+       late. On ``apb_clk`` (6 groups, target 189.5 ps, the latest group) four
+       groups got four pads and ended at 200.6 to 201.6 ps, so the insertion
+       grew by 12 ps. ``core_clk`` insertion is 342.7 to 373.8 ps, and check-db
+       misses its 300 ps insertion target.
+     - minor
+     - Take the stage delay from the pads already placed, round the count down,
+       and leave a group alone when its deficit is under one stage.
+     - check-db on r3 (insertion miss). r4 rounds the count to the nearest
+       pad at 28 ps: its insertion fell to 322.1 to 369.0 ps, but its spread
+       on placement parasitics was 46.9 ps against r3's 31.1 ps. Open.
+   * - C3
+     - The pads are sized on placement parasitics, which do not hold after
+       routing. On r2's final database the mean arrival of the register gates'
+       groups moved by +38.8 ps (median, +3.4 to +89.8 ps) from the placement
+       estimate to extraction. The leaf-buffer groups moved by -21.5 ps (-29.9
+       to +31.2 ps). Had every r2 group been balanced at placement, the routed
+       sink spread would still be 144 ps, against the 50 ps of check-db and the
+       45 ps port skew limit. r3 keeps the same shallow gates' tree
+       (``clkbuf_1_0_0_clk`` drives 17 leaf buffers, 91.5 fF). Its global-route
+       step, still running when read, starts repair at -176.8 ps setup and
+       -124.0 ps hold (r2: -201.4 and -117.9 ps), so the balance and the 50 ps
+       margin do not carry over.
+     - serious
+     - Balance again on global-route parasitics before the repair in
+       ``post_grt.tcl``. Also give the gates' tree a level more, or clock RC
+       for the layers that it is routed on.
+     - Confirmed on r3: on global-route parasitics the ``core_clk`` sinks
+       spread from 352.2 to 469.3 ps (117 ps) against 31.1 ps after the
+       tree, and sign-off found 70 to 79 ps of port-register skew. On r4,
+       ``post_grt.tcl`` balanced the groups again on global-route parasitics
+       (means within 54 ps, 1,757 more pads), but the next estimate stopped
+       with EST-0104, so ``GRT_BALANCE`` is off. Open.
+   * - C4
+     - Padding moves a group's mean, never the spread below its gate.
+       ``u_norm/u_product.u_gate.u_icg`` clocks 318 registers over 73 x 85 um,
+       the farthest 77 um from the gate, and ``u_norm/u_scale.u_gate.u_icg``
+       clocks 38 registers up to 47 um away. At r3's placement they spread 19.2
+       and 6.1 ps. In r2 the same groups spread 28 and 15 ps at placement and
+       91 and 46 ps routed. ``u_norm/product_d[306]``, below ``u_scale``, had
+       r2's worst clock slew (140 ps at TT).
+     - serious
+     - Clone a gate that serves far-apart clusters, one copy per cluster placed
+       at it, and let the builder build each subtree.
+     - Open. The spread of each gate's group on the final SPEF, and the
+       sign-off clocks check (slew).
+   * - C5
+     - On r3's tree, with placement parasitics at TT, 34 clock-tree pins exceed
+       60 ps. The two first-level buffers of the gates' tree
+       (``clkbuf_1_0_0_clk`` with 17 loads, ``clkbuf_1_1_0_clk`` with 14) reach
+       81.5 and 64.2 ps at their outputs and up to 154.8 ps at 28 leaf-buffer
+       inputs. The root buffers' inputs on the ``clk`` port net reach 67.3 ps,
+       a dummy load 65.5 ps, and ``clkpad_468/A`` 67.4 ps on a net of
+       ``clkbuf_5_13_0_clk_regs``. No pad output exceeds 12.0 ps, so the BUFx4
+       chains themselves meet the limit. The twelve memory clock pins reach
+       63.4 to 64.2 ps at SS, the corner at which the requirements ask the tree
+       to meet the limit. Routed slews will be higher.
+     - serious
+     - Give the builder a clock slew and capacitance limit that it meets at SS,
+       add a level to the gates' tree, and put a root buffer at the ``clk``
+       pin.
+     - Open. Sign-off clocks (slew at TT). No project script yet reads the slew
+       at every tree pin at each corner, as the requirements ask.
+   * - C6
+     - As first read, ``vt_swap.tcl`` swapped the cell of every output pin of
+       ``[$end path] pins``, a list that runs back through the launch clock
+       path to the ``clk`` port. On r3's tree the 100 worst setup paths list
+       113 clock-tree cells (62 BUFx12, 47 pads, 4 ICGx1). Swapped to SLVT in a
+       trial session (SS, placement parasitics, nothing written), they moved
+       the ``core_clk`` sinks from 359.8 to 392.5 ps to 173.0 to 318.9 ps. Hold
+       then fell from +16.9 to -57.1 ps, with 182 failing endpoints. The later
+       version skips cells that drive a CLOCK net, which covers all 2,623 tree
+       cells of r3 (1,526 buffers, 952 pads, 116 gates, 29 delay buffers). It
+       still swaps the launching flops, whose QN nets are data nets, and
+       ``swapMaster`` ignores DONT_USE (``SDF*``). At FF an ``SDFHx1`` in SLVT
+       is 3.5 to 5 ps faster from CLK to QN than in LVT, against the 11.3 ps
+       that the scan pair of C7 keeps.
+     - minor
+     - Skip sequential and DONT_USE cells as well.
+     - Fixed before r3's routed repair: both passes skip cells that drive a
+       clock net, and the setup pass skips the flops. check-db runs on the
+       repaired database in ``make signoff``.
+   * - C7
+     - Scan shift hold between a padded and an unpadded group. The worked case
+       runs from ``u_acc/g_beam[7].u_beam_acc.acc_q_q[6]`` (accumulate gate,
+       one pad) to ``u_acc/col_w[460]/SI`` (snapshot gate, no pad). The two
+       paths split at the tree's first level, so common path pessimism removal
+       gives back only 10.1 ps at SS and 6.1 ps at FF. The skew without derates
+       is +2.6 and -2.9 ps. Yet 5% OCV on about 250 ps of unshared path costs
+       24 ps at SS and 14 ps at FF after that credit. With 8 ps uncertainty and
+       4.7 ps hold the pair keeps 11.3 ps at FF, from 35.1 ps of clock to QN. A
+       capture group about 11 ps later fails, and the group means spread 27 ps.
+       After the balance, hold repair still inserted 8,554 buffers (r2: 8,572),
+       6,127 of them ending at SI pins (r2: 6,001).
+     - serious
+     - Stitch each chain in clock-tree order, with the registers of one gate or
+       leaf buffer next to each other. Neighbours then share their path down to
+       the gate, and the OCV term covers only the last stages.
+     - Open. Hold buffers counted by endpoint type after the tree, and sign-off
+       hold in ``shift``.
+   * - C8
+     - Sizing the memory gates to ICGx4 took the memories off an early branch,
+       but the padding then put them late. 10 of 12 memory gates got one to
+       three pads, and their clocks arrive at 363.4 to 388.0 ps against a sink
+       mean of 375.7 ps. Three of the four banks of lanes 2 and 3 come at 386.3
+       to 388.0 ps. Each pad adds about 28 ps to the hold that every bank input
+       needs, and hold buffers ending at macro pins rose from 104 (r2) to 232.
+       The two banks of a pair arrive 16.0 ps apart in lane 1 and 10.5 ps apart
+       in lane 3.
+     - minor
+     - Pad a memory gate only up to the mean of the registers that read and
+       write its memory, not to the 97th percentile.
+     - Open. Hold buffers at macro pins counted after the tree, and sign-off
+       hold.
+   * - C9
+     - The 952 pads draw 2.71 mW at TT with the clocks toggling every cycle.
+       That is 2.9% of the 92 mW that the IR estimate uses, and a quarter of
+       r2's measured clock power (10.7 mW). Every pad sits on the ungated side,
+       and 134 of them stand ahead of a clock gate, so they toggle while their
+       group is gated off. The IR estimate leaves the clock tree out.
+     - minor
+     - Put a gated group's pads on the gate's output, ahead of its subtree,
+       where they have the same effect on arrival but stop with the gate. Count
+       the tree in the IR estimate.
+     - Open. An IR estimate after the tree, and sign-off ``power`` and ``ir``.
+   * - C10
+     - The two-cut stacks raise the drop. With r2's placement the worst drop is
+       10.68 and 10.05 mV with the old grid, 10.68 and 10.13 mV with only the
+       bank change, and 12.87 and 12.39 mV with the two-cut stacks (VDD, VSS).
+       That is +0.31 and +0.32 points from the stacks alone. On average a stack
+       carries 131.5 mA over 21,325 stacks, which is 6.2 uA. Through 23.1 ohm
+       (8.6 ohm each for V2 and V3, 5.9 ohm for V4) that gives 0.14 mV, where
+       the old 22, 15 and 13 cuts had 2.8 ohm. The mean node drop rises by 0.05
+       mV or less. The worst cells sit at concentrated loads, clock gates that
+       still drive their whole gated net before the tree. The floorplan guide
+       still states "far less than 0.1 mV", 1.58 and 1.47%, and 0.42 points of
+       margin. r3 reads 1.65 and 1.75%, which leaves 1.77 mV on VSS for the
+       clock tree and the pads.
+     - serious
+     - Choose the cut count from an IR estimate taken after the tree, with
+       clock power included, and correct the figures in the floorplan guide.
+       Four cuts in a row would halve the stack resistance and keep the pads
+       narrow.
+     - The floorplan guide now gives these figures. ``make ir-estimate`` at
+       placement (r3 1.65 and 1.75%). Open: the estimate after the tree, and
+       four cuts. Sign-off ``ir``.
+   * - C11
+     - Electromigration in the stacks is not checked. An average stack puts 3.1
+       uA through each 18 x 18 nm cut (about 1 MA/cm2). The 2.2 mV rise at the
+       worst cell points to about 0.1 mA in its nearest stack, if the whole
+       rise is taken there. The kit's technology LEF has no current density
+       rule, so no check can fail on it.
+     - minor
+     - Record the per-cut current of the worst stacks from the IR solution, and
+       state that no limit is available.
+     - Open. Per-stack currents from ``analyze_power_grid`` after the tree.
+   * - C12
+     - The bank grid has enough metal for its current. The M5 count only shifts
+       the drop between the rails, so M5 is not what limits it. With r2's
+       placement the banks drop 9.27 to 10.36 mV (VDD) and 5.92 to 7.86 mV
+       (VSS) with four pairs, and 8.82 to 9.97 and 7.43 to 9.02 mV with three
+       (5.2 mA a bank in the estimate). Although they sit next to the feeds,
+       the banks come close to the die's worst drop. Their current runs down
+       the minimum-width M7 straps above them (about 32 a net over 6.08 um,
+       12.5 ohm/um), and a hand estimate over the bank's 11.2 um gives about 11
+       mV. About 4 mV of headroom is left.
+     - minor
+     - None needed for the M5 pairs. More headroom would need bank M6 pairs
+       that reach the M7 straps beside the bank.
+     - ``make ir-estimate`` (macro nodes in the voltage files), sign-off
+       ``ir``.
+   * - C13
+     - Above 3,000 hold misses ``post_grt.tcl`` leaves hold to the routed
+       repair. Hold buffers there never closed hold on r2 (17 for 3,695
+       endpoints in eco1, 43 for 3,372 in the ``ecotest`` trial, RSZ-0064), and
+       the later ``repair_routed.tcl`` adds no cell and repairs hold only by
+       slowing cells one Vt step. On a scan path with no logic only the
+       launching flop can change, and an ``SDFHx1`` from LVT to RVT gains 6.5
+       to 7.5 ps of CLK to QN at FF. r2's sign-off hold was -68 to -93 ps. r3's
+       global route starts hold repair at -124.0 ps with 690 endpoints below
+       zero (4,307 within the 15 ps margin), so r3 stays under the cap for now.
+     - serious
+     - Keep hold buffers in the routed repair for misses beyond one Vt step,
+       with their nets rerouted in a held-wire session, or close hold at global
+       route with the margin that extraction takes away.
+     - Open. A routed repair run whose hold endpoint count falls to zero, and
+       sign-off hold.
+
+No finding came from the reserved M7 tracks. The first version of the routed
+repair rerouted only the nets of new cells, because every old cell was locked
+and the Vt swaps came before the snapshot of masters. The later version adds
+no cell and reroutes nothing. The reserved tracks carry the floorplan's
+full-height obstructions in the same database, and ``check-layers`` measures
+the final GDS. With the first version the detailed router could still move
+clock wires near the rerouted nets, so the tree would need check-db again
+after that repair.
