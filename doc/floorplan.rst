@@ -403,8 +403,9 @@ sit behind one. The tree is built in four steps.
    takes a target for each clock: the 97th percentile of the group means, or
    the latest group on a clock of fewer than 21 groups. Every group more than
    6 ps early gets a chain of ``BUFx4_ASAP7_75t_L`` ahead of its gate or leaf
-   buffer, one buffer for each 25 ps. The buffers are legalized and the
-   groups measured again until none is early. Groups later than the target
+   buffer, one buffer for each 28 ps, rounded (r3 put in one for each 25 ps,
+   and at least one). The buffers are legalized and the groups measured
+   again until none is early. Groups later than the target
    are left alone, so the insertion delay does not grow.
 #. ``flow/cts/post_cts.tcl`` reads the SDC again, so that port budgets count
    from the mean clock arrival, and repairs setup and hold at the slow and
@@ -441,5 +442,15 @@ over every register and memory clock pin, and an insertion delay under
 300 ps, both at the slow corner, and ``make check-db`` fails when either is
 missed. The tree above meets the skew target on placement parasitics but not
 the insertion target: the root is at the south edge, and the farthest
-registers are about 290 um of wire away. The run record gives the routed
-figures.
+registers are about 290 um of wire away.
+
+Routed, r3's ``core_clk`` arrivals spread from 316.5 to 433.6 ps (117 ps):
+most groups came earlier than on placement parasitics, and about 2,800 gated
+registers on branches that the router took the long way came later, up to
+80 ps. The balance holds only where the parasitics that it was measured on
+hold. Since r3 the script removes every delay buffer of the tree builder
+(r3 kept 29 inside modules) and rounds each chain to the nearest 28 ps pad,
+and ``post_grt.tcl`` can balance the groups again on global-route
+parasitics (``GRT_BALANCE``). That second balance brought r4's group means to
+within 54 ps on global-route parasitics, but the parasitics estimate after it
+stopped (EST-0104), so it is off. The run record gives the figures.

@@ -4,6 +4,25 @@ Runs
 Each run that decided something has a record here. A run's name is the one
 the figures in the README and the documents give.
 
+The table gives each flow run's last stage and its figures there: setup and
+hold WNS and setup TNS at the slow corner (hold at the fast corner where
+sign-off measured it), global-route overflow, DRC violations (detailed-route
+markers, then sign-off's deck) and standard-cell area. Placed figures use
+ideal clocks; later ones propagated clocks.
+
+====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
+Run   Commit                 Stage reached   WNS (ps)   TNS (ns)    Hold WNS      Overflow  DRC          Cell area
+====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
+r1    6b47c5c                placement       -67.74     -9.93       -             -         -            -
+r2    b8d9433, sign-off      sign-off        -259.4     -29.16      -92.9 (FF)    0         18 markers,  15,077 um2
+      6f4ff19                                                                               deck 0
+r3    c6e6ef9 (tree),        sign-off        +8.2       0           -37.4 (FF)    0         0 markers,   15,277 um2
+      c22c2a8 (sign-off)                                                                    deck 0
+r4    9b484e3, r3's          global route    -103.1     -           -70.6         0         -            -
+      placement                              before
+                                             repair
+====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
+
 =====  ===========================  ============================================
 Run    Commit                       What it decided
 =====  ===========================  ============================================
@@ -18,9 +37,19 @@ ci1    b8d9433                      bench, coverage and mutants pass
                                     pass, 7 fail, each in signoff/pending
 s2     1d6abe3 (structure2),        the listed APB bits and the bench's
        b28db8b (gatesim2)           power-on fix clear structure and gatesim
+eco    r2's routed database         hold buffers with rerouted nets restart
+                                    detailed routing across the design; the
+                                    routed repair swaps threshold voltages only
+r3     c6e6ef9 and later            two-cut grid stacks, scan port buffers,
+                                    balanced clock groups, repair at global
+                                    route (``r3_closure.rst``)
+r4     working tree after r3        tree builder's delay buffers all removed,
+                                    groups balanced again on global-route
+                                    parasitics (``r3_closure.rst``)
 =====  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
 ``signoff run --record`` wrote them; the ``record`` check holds later runs to
-it. ``layout.png`` is the picture of the r2 layout, made by ``make
-layout-png``.
+it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
+placement-png`` (``placement.png``) and ``make clock-png``
+(``clock_arrivals.png``), each from the run that the record names.
