@@ -13,10 +13,9 @@ described in *pcr_engine floorplan and power grid*.
 Outline and layers
 ------------------
 
-The block is a rectangle with its origin at the south-west corner. In the
-placed run of the first full-size netlist the die is 241.152 x 172.260 um
-(1.4 : 1). The die is sized from the synthesized cell area, so a new netlist
-can change it, and the final outline is given by the final run record.
+The block is a rectangle with its origin at the south-west corner. The die is
+241.152 x 172.260 um (1.4 : 1, 41,540.8 um2), held since the RTL was frozen,
+and the core runs from (1.08, 1.08) to (240.03, 171.18) um.
 
 =========  =============================================================
 Layer      Use in the block
@@ -71,13 +70,21 @@ The chip grid's own drop down to those ends adds to it and must fit the top's
 share of the chip budget.
 
 ======================================  ============================================
-Figure                                  Value
+Figure (run r3)                         Value
 ======================================  ============================================
-Power at placement (TT, 0.7 V, every    92.06 mW, 131.5 mA a rail
+Power at placement (TT, 0.7 V, every    91.96 mW, 131.4 mA a rail
 net at activity 0.1, no clock tree)
-Worst static drop at placement          VDD 1.58%, VSS 1.47%
-Power and drop of the routed block      given by the final run record
+Worst static drop at placement          VDD 1.65%, VSS 1.75%
+Power of the routed block (sign-off,    101.7 mW, of which the memories take
+workload at 900 ps)                     55.6 mW and the clock 12.5 mW
+Worst static drop of the routed block   12.06 mV, 1.72% of 0.7 V
+(sign-off, fed at every strap end)
 ======================================  ============================================
+
+The block's drop thus takes 1.72 of the 2 points, and the chip grid down to
+the strap ends may take at most 0.28 points (2 mV) wherever a block is
+placed. The figures of the memories are estimates, since the kit gives them
+typical timing and power only.
 
 Reserved M7 tracks
 ------------------
@@ -109,8 +116,21 @@ Clock          Port    func         shift        Uncertainty in func           U
 The two clocks are asynchronous in every mode. The crossings between them are
 inside the block, and the block's SDC bounds them by one core period with the
 clock latency ignored and no hold check. Each clock has its own tree inside
-the block. Its insertion delay, against which the top must balance its clock
-at the block's port, is given by the final run record.
+the block. The top must balance its clock at the block's port against the
+block's mean insertion delay below, which sign-off measured on the routed
+block (run r3); the port budgets of the next section count from it.
+
+=============  ===========  ===========  ===========  ==============
+Clock          SS           TT           FF           Spread at SS
+=============  ===========  ===========  ===========  ==============
+``core_clk``   335.7 ps     254.9 ps     209.5 ps     111.9 ps
+``apb_clk``    175.6 ps     128.8 ps     101.8 ps     -
+=============  ===========  ===========  ===========  ==============
+
+The ``core_clk`` spread misses the block's 50 ps target, and the port
+registers on the egress side arrive up to 78.9 ps after the mean at SS, so
+a top that times these ports against the mean loses that much on them. The
+figures of paths through the memories are estimates (typical-only views).
 
 Port timing
 -----------
@@ -173,10 +193,10 @@ Sign-off times each mode with ``scan_en`` and ``scan_mode`` held as the table
 gives them, and the top must drive them that way. Only these two modes are
 constrained. There are ten chains, ``scan_in[i]`` to
 ``scan_out[i]``, shifting on rising edges. Chains 0 to 8 run on ``clk`` and
-chain 9 on ``pclk``. In the placed run of the first full-size netlist each of
-chains 0 to 8 holds 1,266 flip-flops and chain 9 holds 114, and 116 clock
-gates take their test enable from ``scan_en``. The final chain lengths are
-given by the final run record.
+chain 9 on ``pclk``. Each of chains 0 to 8 holds 1,268 or 1,269 flip-flops
+(11,417 in all) and chain 9 holds 114, and 116 clock gates take their test
+enable from ``scan_en`` (run r3). Each ``scan_out`` port is driven by its own
+``BUFx4_ASAP7_75t_L`` beside the pin.
 
 Hand-off
 --------
@@ -327,17 +347,19 @@ differs from ``build/platform/asap7_7m/``, the platform that the flow used.
 Figures of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-This table is filled in from ``make views`` on the final routed database.
-Until that run it holds no figures.
+``make views`` on r3's final database (commit c22c2a8, one session a step,
+four threads, while other jobs shared the machine):
 
-==============================================================  ===========
-Figure                                                          Final run
-==============================================================  ===========
-Run time of ``make -j4 views VIEWS_THREADS=1``                  not yet run
-Reference register and arrival of ``core_clk``, SS, TT, FF      not yet run
-Reference register and arrival of ``apb_clk``, SS, TT, FF       not yet run
-Port slack, plain SDC minus flow SDC, each mode and corner      not yet run
-Total capacitance of the hand-off SPEF against sign-off's       not yet run
-LEF check (reserved tracks open, free tracks covered, GDS M7    not yet run
-shapes outside the abstract)
-==============================================================  ===========
+=============================================================  ============================================
+Figure                                                          r3
+=============================================================  ============================================
+Run time of ``make views`` (steps one after another)            15.5 minutes
+Reference register of ``core_clk``, arrival at SS (func)        ``u_acc/col_n_layers[1]``, 319.7 to 366.2 ps;
+                                                                each SDC's header gives its own corner
+Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/cfg_send_n4_q[0]``, 165.0 to
+                                                                190.5 ps
+Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every constrained port (376 setup
+                                                                and 374 hold in func, 220 and 218 in shift)
+LEF check                                                       1,256 reserved tracks open, 2,512 other
+                                                                tracks covered, no GDS M7 shape outside
+=============================================================  ============================================

@@ -15,6 +15,13 @@ The ports and registers are specified in the interface specification. This
 document gives the function, the formats, the schedule, the memories, the
 clocks, resets and modes, and the derivation of the main sizes.
 
+The RTL is frozen at commit e5a25d3, with the die of 241.152 x 172.260 um.
+From there an RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in the run record. The documents have changed
+since without a change to the RTL: the minimum length of ``rst_n`` (section
+Resets) was derived again from a reset sweep that the testbench gained after
+the freeze.
+
 Function
 --------
 
