@@ -224,3 +224,20 @@ Not run
 No hold buffer could be added after routing, and no run tried four-cut grid
 stacks, a deeper gates' tree, or scan chains stitched in clock-tree order
 (review findings C5, C7 and C10).
+
+Project checks
+--------------
+
+On the same files, after sign-off: ``make views`` builds every view (15.5
+minutes, plain SDC equal to the flow's at every port in both modes and all
+corners), ``check-scan`` passes (10 chains, 11,531 scan flops, each
+``scan_out`` behind its buffer), ``check-xprop`` passes on the synthesized
+netlist, ``check-layers`` passes on the GDS and the LEF abstract (1,256
+reserved tracks open, 2,512 other tracks covered), ``check-vt`` passes (SLVT
+0.81% of 114,434 cells), ``check-bench-figures`` passes (9,120 cycles,
+95.5%), and ``check-db`` fails on both clock targets::
+
+  check-db: core_clk: insertion delay 316.5 to 433.5 ps, mean 349.7 ps, skew 117.0 ps
+  check-db: MISS core_clk skew 117.0 ps exceeds 50 ps
+  check-db: MISS core_clk insertion 433.5 ps is not under 300 ps
+  check-db: apb_clk: insertion delay 174.5 to 189.3 ps, mean 181.0 ps, skew 14.8 ps
