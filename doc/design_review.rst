@@ -231,7 +231,10 @@ was measured in a simulation that watches the handshake registers of
        passed at 4 cycles as well, because every word still lands whole in
        RTL simulation, so no bench run checks the state itself. Sign-off
        ``bench`` passes all 12 runs, and ``coverage`` reaches 100% of lines
-       and 99.2% of branches.
+       and 99.2% of branches. ``test=reset_core`` now holds ``rst_n`` for 17
+       cycles too; ``test=reset_both`` still releases ``rst_n`` after about
+       four, because it covers the release before ``pclk`` edge 3, which
+       in-specification resets can no longer reach.
 
 Clock tree and grid review
 --------------------------
