@@ -1,10 +1,11 @@
 r3: first closure run
 =====================
 
-Synthesis of r2 reused (the RTL is frozen at e5a25d3), floorplan to sign-off at
-commit c6e6ef9 for the tree and 5d30d26 and later for global route and after
-(the differences are the routed repair and documents). Thread count 8 for
-every flow step. The figures compare with r2 (``r2_main.rst``).
+r2's synthesis was reused (the RTL is frozen at e5a25d3). Floorplan and
+placement ran the scripts of 37ca9ae, the tree those of c6e6ef9, global route
+those of 67a7053, and the routed repair, finish and sign-off those of
+c22c2a8. Thread count 8 for every flow step. The figures compare with r2
+(``r2_main.rst``).
 
 What changed from r2
 --------------------
