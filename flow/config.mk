@@ -54,7 +54,7 @@ export CORE_MARGIN       = 2
 #   pdn.tcl           2_4 grid
 #   scan_stitch.tcl   3_3 global placement, after it: chains ordered by location
 #   pre_cts.tcl       4_1 clock tree, before it: memory clock gates
-#   post_cts.tcl      4_1 clock tree, after it: balancing and repair
+#   post_cts.tcl      4_1 clock tree, after it: splitting, balancing and repair
 #   post_grt.tcl      5_1 global route, after it: repair on routed lengths
 PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/floorplan/pins.tcl \
@@ -64,6 +64,7 @@ PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/cts/pre_cts.tcl \
             $(PCR_ROOT)/flow/cts/post_cts.tcl \
             $(PCR_ROOT)/flow/cts/balance_tree.tcl \
+            $(PCR_ROOT)/flow/cts/split_clock_nets.tcl \
             $(PCR_ROOT)/flow/route/post_grt.tcl
 export FOOTPRINT_TCL         = $(PCR_ROOT)/flow/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(PCR_ROOT)/flow/floorplan/pins.tcl
@@ -85,9 +86,23 @@ export PRE_CTS_TCL             = $(PCR_ROOT)/flow/cts/pre_cts.tcl
 export POST_CTS_TCL            = $(PCR_ROOT)/flow/cts/post_cts.tcl
 export PCR_SDC_FILE            = $(SDC_FILE)
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+# The tree builder's own clustering of the clock gates reached 168 um, which
+# left top-tree branches of 14 to 17 gate clusters over half the die; 40 um
+# clusters of four give the top tree another level. CTS_ARGS replaces the
+# flow's flags, so they are repeated here.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list $(CTS_BUF_LIST) \
+                                 -macro_clustering_max_diameter 40 -macro_clustering_size 4
+# Clock nets whose sinks spread wider than this (um, half perimeter) are split
+# into groups, each with its own buffer (split_clock_nets.tcl)
+export CLOCK_SPLIT_CELL        = BUFx12_ASAP7_75t_L
+export CLOCK_SPLIT_SPAN        = 70
 export CLOCK_PAD_CELL          = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_DELAY         = 28
-export CLOCK_BALANCE_QUANTILE  = 0.97
+export CLOCK_BALANCE_QUANTILE  = 0.99
+# Pad on the placement estimate plus each group's offset on a trial global
+# route (balance_tree.tcl)
+export CLOCK_BALANCE_TRIAL_ROUTE = 1
 export CLOCK_BALANCE_TOLERANCE = 6
 
 # Global route: the stock repair is off, and post_grt.tcl repairs slew,
@@ -96,7 +111,7 @@ export CLOCK_BALANCE_TOLERANCE = 6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PCR_ROOT)/flow/route/post_grt.tcl
 export GRT_SETUP_MARGIN        = 10
-export GRT_HOLD_MARGIN         = 5
+export GRT_HOLD_MARGIN         = 10
 export GRT_HOLD_CAP            = 3000
 export GRT_HOLD_ITERATIONS     = 1000
 export GRT_BALANCE             = 0

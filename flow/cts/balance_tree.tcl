@@ -127,15 +127,65 @@ foreach inst [expr {$parasitics eq "placement" ? [$block getInsts] : {}}] {
 }
 puts "balance_tree: $removed delay buffers of the tree builder removed"
 
+# Split widely spread clock nets before padding (CLOCK_SPLIT_SPAN)
+if {$parasitics eq "placement" && [info exists ::env(CLOCK_SPLIT_SPAN)] && $::env(CLOCK_SPLIT_SPAN) ne ""} {
+  source [file join [file dirname [info script]] split_clock_nets.tcl]
+  detailed_placement
+}
+
+# Offsets of the routed clock from the placement estimate (CLOCK_BALANCE_TRIAL_ROUTE)
+# Routed clock nets take longer ways than the placement estimate assumes,
+# and not alike: on r3 a branch that the estimate put among the earliest came
+# 90 ps late at global route, after the padding had made it later still. On
+# the placement estimate, the design is routed globally once, on trial, and
+# each group's mean arrival on those routes less its mean on the estimate
+# becomes the group's offset, which the padding below adds to the estimate.
+# The trial routes are dropped; the global route step routes afresh.
+proc group_means {groups} {
+  set means [dict create]
+  dict for {head arrivals} $groups {
+    dict set means $head [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+set offsets [dict create]
+if {$parasitics eq "placement" && [info exists ::env(CLOCK_BALANCE_TRIAL_ROUTE)] && $::env(CLOCK_BALANCE_TRIAL_ROUTE)} {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set routed [group_means [group_arrivals $block]]
+  estimate_parasitics -placement
+  set estimated [group_means [group_arrivals $block]]
+  set spread {}
+  dict for {head mean} $estimated {
+    if {[dict exists $routed $head]} {
+      set offset [expr {[dict get $routed $head] - $mean}]
+      dict set offsets $head $offset
+      lappend spread $offset
+    }
+  }
+  set spread [lsort -real $spread]
+  puts [format "balance_tree: trial route offsets of %d groups from %.1f to %.1f ps, median %.1f" \
+    [llength $spread] [lindex $spread 0] [lindex $spread end] [lindex $spread [expr {[llength $spread] / 2}]]]
+}
+
 # Pad the early groups, a few rounds so that each chain settles
-set ::clock_pad_count 0
+if {![info exists ::clock_pad_count]} {
+  set ::clock_pad_count 0
+}
+set pads_before $::clock_pad_count
 for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -$parasitics
   report_worst_slack -min -digits 1
   set groups [group_arrivals $block]
+  set group_mean [group_means $groups]
+  dict for {head mean} $group_mean {
+    if {[dict exists $offsets $head]} {
+      dict set group_mean $head [expr {$mean + [dict get $offsets $head]}]
+    }
+  }
   set means [dict create]
-  dict for {head arrivals} $groups {
-    dict lappend means [lindex $head 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict for {head mean} $group_mean {
+    dict lappend means [lindex $head 0] $mean
   }
   if {$round == 1} {
     set targets [dict create]
@@ -147,8 +197,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
   }
   set pads {}
-  dict for {head arrivals} $groups {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict for {head mean} $group_mean {
     set deficit [expr {[dict get $targets [lindex $head 0]] - $mean}]
     set count [expr {int(round($deficit / $stage_delay))}]
     if {$deficit > $tolerance && $count > 0} {
@@ -177,4 +226,4 @@ for {set round 1} {$round <= 5} {incr round} {
     global_route -end_incremental
   }
 }
-puts "balance_tree: $::clock_pad_count pad buffers of [$pad_master getName]"
+puts "balance_tree: [expr {$::clock_pad_count - $pads_before}] pad buffers of [$pad_master getName] on $parasitics parasitics"

@@ -1,6 +1,6 @@
 # Timing repair on the built tree
 
-# Pad the early groups of sinks
+# Split widely spread nets and pad the early groups of sinks
 source [file join [file dirname $::env(POST_CTS_TCL)] balance_tree.tcl]
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival

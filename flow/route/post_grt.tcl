@@ -27,7 +27,9 @@ if {$::env(GRT_BALANCE)} {
 }
 
 # Fix slew and capacitance on the routed lengths
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# r3 kept 10% of margin here and still signed off 34 pins at 329 ps against
+# Liberty's 320 ps at FF, on nets of 50 to 104 loads, so the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 reroute_changes congestion_post_grt_design.rpt
 
 # Repair setup with the margin that extraction took from r2

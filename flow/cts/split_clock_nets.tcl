@@ -1,0 +1,182 @@
+# Widely spread clock nets split by location
+
+# The tree builder drives each cluster of clock gates from a branch of its
+# top tree, and on r3 two of those branch nets had sinks spread over 110 by
+# 100 um on 350 um of wire. Routed, such a net's far sinks came 100 ps after
+# its near ones at 315 ps of slew, while the placement estimate had put them
+# 25 ps apart, so the balance made on that estimate fell apart at global
+# route. This step splits every clock net whose sinks spread wider than
+# CLOCK_SPLIT_SPAN (half perimeter of their box): the sinks are grouped by
+# location into groups no wider than that, and each group gets a buffer of
+# CLOCK_SPLIT_CELL at its centre. Every sink of a split net gets a buffer,
+# so the net's sinks stay at one depth, and the driver's net then carries a
+# few buffer inputs instead of the whole load. balance_tree.tcl sources it
+# after removing the tree builder's delay buffers and before padding, so the
+# padding is made on short, well-estimated wires.
+
+set block [ord::get_db_block]
+set split_master [[ord::get_db] findMaster $::env(CLOCK_SPLIT_CELL)]
+set split_span [expr {$::env(CLOCK_SPLIT_SPAN) * [$block getDbUnitsPerMicron]}]
+if {$split_master eq "NULL"} {
+  error "split_clock_nets: no master $::env(CLOCK_SPLIT_CELL)"
+}
+
+# A clock net's driver and sinks with their locations
+proc split_pins {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return [list $driver $sinks]
+}
+
+proc split_span_of {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Group points by k-means, k rising until every group is within the width
+# Seeds are the farthest-point sequence from the first point, so the result
+# does not depend on chance.
+proc split_groups {points width} {
+  set count [llength $points]
+  for {set k 2} {$k <= $count} {incr k} {
+    set centres [list [lrange [lindex $points 0] 1 2]]
+    while {[llength $centres] < $k} {
+      set best ""
+      set best_distance -1
+      foreach point $points {
+        lassign $point - x y
+        set nearest 1e18
+        foreach centre $centres {
+          lassign $centre cx cy
+          set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {$nearest > $best_distance} {
+          set best_distance $nearest
+          set best [list $x $y]
+        }
+      }
+      lappend centres $best
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [lrepeat $k {}]
+      foreach point $points {
+        lassign $point - x y
+        set nearest 1e18
+        set index 0
+        for {set c 0} {$c < $k} {incr c} {
+          lassign [lindex $centres $c] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set index $c
+          }
+        }
+        lset groups $index [concat [lindex $groups $index] [list $point]]
+      }
+      set moved 0
+      for {set c 0} {$c < $k} {incr c} {
+        set group [lindex $groups $c]
+        if {[llength $group] == 0} {
+          continue
+        }
+        set sx 0
+        set sy 0
+        foreach point $group {
+          lassign $point - x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set centre [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        if {$centre ne [lindex $centres $c]} {
+          lset centres $c $centre
+          set moved 1
+        }
+      }
+      if {!$moved} {
+        break
+      }
+    }
+    set wide 0
+    foreach group $groups {
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      if {[llength $group] > 1 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > $width} {
+        set wide 1
+      }
+    }
+    if {!$wide} {
+      break
+    }
+  }
+  return [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
+}
+
+# Put a buffer at each group's centre, driving that group
+proc split_net {block net master width} {
+  lassign [split_pins $net] driver sinks
+  set groups [split_groups $sinks $width]
+  foreach group $groups {
+    set name "clksplit_[incr ::clock_split_count]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+      set name "clksplit_[incr ::clock_split_count]"
+    }
+    set sx 0
+    set sy 0
+    foreach point $group {
+      lassign $point - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set group_net [odb::dbNet_create $block "${name}_net"]
+    $group_net setSigType CLOCK
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+  }
+  return [llength $groups]
+}
+
+# Split every clock net whose sinks spread too wide
+# A net of two or three sinks is a trunk branch, whose wires a split would
+# not shorten.
+# The list of nets is taken before the split, so the new group nets, each
+# within the span, are not visited.
+set ::clock_split_count 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [split_pins $net] driver sinks
+  if {$driver eq "" || [llength $sinks] < 4} {
+    continue
+  }
+  set span [split_span_of $sinks]
+  if {$span <= $split_span} {
+    continue
+  }
+  set groups [split_net $block $net $split_master $split_span]
+  puts [format "split_clock_nets: %s spread %.1f um over %d sinks, now %d group buffers" \
+    [$net getName] [expr {$span / double([$block getDbUnitsPerMicron])}] [llength $sinks] $groups]
+  incr split_nets
+}
+puts "split_clock_nets: $split_nets nets split, $::clock_split_count buffers of [$split_master getName]"
