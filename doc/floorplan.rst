@@ -385,7 +385,7 @@ Both clocks enter at the south centre on M5, ``clk`` beside ``rst_n`` and
 ``core_clk`` reaches 11,432 registers and 12 memories. Every register group
 with an enable and every memory is clocked through its own ICG behind the
 ``clock_gate`` wrapper, 112 gates in all, and 7,864 of the registers (69%)
-sit behind one. The tree is built in four steps.
+sit behind one. The tree is built in six steps.
 
 #. ``flow/cts/pre_cts.tcl`` sizes each memory's gate to ``ICGx4_ASAP7_75t_L``
    and places it at the memory's clock pin. A memory gate drives the 25 fF
@@ -395,18 +395,30 @@ sit behind one. The tree is built in four steps.
    ``BUFx12_ASAP7_75t_L`` with clock wires estimated on M5 (19 ohm/um, where
    the platform's default estimate is 51 ohm/um). It puts the gates' clock
    inputs on one tree and the free registers' clusters on another, builds a
-   tree below each gate, and inserts delay buffers to balance the two.
-#. ``flow/cts/balance_tree.tcl`` takes the builder's delay buffers out and
-   pads each early group of sinks instead. A group is every sink below one
-   gate, or the registers on one leaf buffer. The script measures each
-   group's mean arrival at the slow corner with placement parasitics, and
-   takes a target for each clock: the 97th percentile of the group means, or
-   the latest group on a clock of fewer than 21 groups. Every group more than
+   tree below each gate, and inserts delay buffers to balance the two. It
+   clusters the gates in groups of at most four within 40 um
+   (``-macro_clustering_max_diameter 40 -macro_clustering_size 4`` in
+   ``CTS_ARGS``); its own default reached 168 um, which gave the gates' tree
+   a single level of two branch nets over half the die each.
+#. ``flow/cts/balance_tree.tcl`` takes the builder's delay buffers out. It
+   then splits every clock net of four sinks or more whose sinks spread
+   wider than 70 um (half perimeter, ``CLOCK_SPLIT_SPAN``) with
+   ``flow/cts/split_clock_nets.tcl``: the sinks are grouped by location into
+   groups no wider than that, and each group gets a ``BUFx12_ASAP7_75t_L`` at
+   its centre.
+#. The same script routes the design globally once, on trial, and reads
+   each group's mean arrival on those routes. A group is every sink below one
+   gate, or the registers on one leaf buffer. The difference from its mean
+   on the placement estimate is the group's offset
+   (``CLOCK_BALANCE_TRIAL_ROUTE``). The trial routes are then dropped.
+#. It pads each early group: it measures each group's mean arrival at the
+   slow corner on placement parasitics plus the group's offset, and takes a
+   target for each clock: the 99th percentile of the group means, or the
+   latest group on a clock of fewer than 21 groups. Every group more than
    6 ps early gets a chain of ``BUFx4_ASAP7_75t_L`` ahead of its gate or leaf
-   buffer, one buffer for each 28 ps, rounded (r3 put in one for each 25 ps,
-   and at least one). The buffers are legalized and the groups measured
-   again until none is early. Groups later than the target
-   are left alone, so the insertion delay does not grow.
+   buffer, one buffer for each 28 ps, rounded. The buffers are legalized and
+   the groups measured again until none is early. Groups later than the
+   target are left alone, so the insertion delay does not grow.
 #. ``flow/cts/post_cts.tcl`` reads the SDC again, so that port budgets count
    from the mean clock arrival, and repairs setup and hold at the slow and
    fast corners.

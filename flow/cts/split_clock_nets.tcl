@@ -180,3 +180,55 @@ foreach net [$block getNets] {
   incr split_nets
 }
 puts "split_clock_nets: $split_nets nets split, $::clock_split_count buffers of [$split_master getName]"
+
+# Move each clock buffer that stands far from its sinks to their centre
+# The tree builder places a leaf buffer at a point of its top tree, not at the
+# cluster that it drives: on r5's first tree a buffer of the normalizer's
+# write gate stood 27 um from its twelve registers, and that net came last
+# at global route with 105 ps of slew. A buffer that drives four sinks or
+# more, more than CLOCK_CENTRE_DISTANCE from their centre, is moved there;
+# its input net then carries the long wire to one load. It runs only when
+# CLOCK_CENTRE_DISTANCE is set, and the flow leaves it unset: in trial t1
+# (runs/r5_clock_tree.rst) it mended that net, but another leaf net of the
+# same gate came last instead, and the sinks spread 84 ps at global route.
+set centred 0
+set centre_nets [expr {[info exists ::env(CLOCK_CENTRE_DISTANCE)] && $::env(CLOCK_CENTRE_DISTANCE) ne "" ? [$block getNets] : {}}]
+if {[llength $centre_nets]} {
+  set centre_distance [expr {$::env(CLOCK_CENTRE_DISTANCE) * [$block getDbUnitsPerMicron]}]
+}
+foreach net $centre_nets {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$driver eq "" || $count < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set box [$driver getBBox]
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  set distance [expr {abs($cx - ([$box xMin] + [$box xMax]) / 2) + abs($cy - ([$box yMin] + [$box yMax]) / 2)}]
+  if {$distance <= $centre_distance} {
+    continue
+  }
+  $driver setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+  puts [format "split_clock_nets: %s moved %.1f um to the centre of its %d sinks" \
+    [$driver getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] $count]
+  incr centred
+}
+if {[llength $centre_nets]} {
+  puts "split_clock_nets: $centred clock buffers moved to their sinks"
+}
