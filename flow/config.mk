@@ -55,6 +55,7 @@ export CORE_MARGIN       = 2
 #   scan_stitch.tcl   3_3 global placement, after it: chains ordered by location
 #   pre_cts.tcl       4_1 clock tree, before it: memory clock gates
 #   post_cts.tcl      4_1 clock tree, after it: splitting, balancing and repair
+#   layer_adjust.tcl  5_1 global route, before it (and the tree's trial route): layer capacities
 #   post_grt.tcl      5_1 global route, after it: repair on routed lengths
 PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/floorplan/pins.tcl \
@@ -65,6 +66,7 @@ PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/cts/post_cts.tcl \
             $(PCR_ROOT)/flow/cts/balance_tree.tcl \
             $(PCR_ROOT)/flow/cts/split_clock_nets.tcl \
+            $(PCR_ROOT)/flow/route/layer_adjust.tcl \
             $(PCR_ROOT)/flow/route/post_grt.tcl
 export FOOTPRINT_TCL         = $(PCR_ROOT)/flow/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(PCR_ROOT)/flow/floorplan/pins.tcl
@@ -109,7 +111,10 @@ export CLOCK_BALANCE_TOLERANCE = 6
 # setup and hold on global-route parasitics instead, stopping when the tree
 # leaves more hold misses than GRT_HOLD_CAP
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(PCR_ROOT)/flow/route/layer_adjust.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(PCR_ROOT)/flow/route/post_grt.tcl
+# The clock tree's trial route takes the same capacities
+export PCR_LAYER_ADJUST_TCL    = $(PCR_ROOT)/flow/route/layer_adjust.tcl
 export GRT_SETUP_MARGIN        = 10
 export GRT_HOLD_MARGIN         = 10
 export GRT_HOLD_CAP            = 3000

@@ -131,5 +131,16 @@ the normalizer's write gate, ``clknet_4_7__leaf_u_norm/u_write.gclk``
   are local, around the write registers near the output banks. A trial with
   the clock range at M5 to M7 was stopped unfinished.
 
-That leaves the leaf nets in that region as the open cause of the clock
-slew and of the latest arrivals.
+- Trial a1 routed r5's ``4_cts.odb`` globally again with the layers derated
+  unevenly: M2 by 50%, M3 by 40%, M4 to M7 by 15%, in place of the
+  platform's 25% on every layer. In the same session-for-session comparison
+  (trial l4, the platform's 25%: 340.1 to 456.4 ps, skew 116.3 ps, worst net
+  slew 264.1 ps), a1 gave 345.9 to 407.9 ps, skew 62.0 ps, worst net slew
+  88.7 ps, and the write leaf net took 79.2 um (16.5 on M2, 40.5 on M3,
+  18.8 on M6). Run r6 takes these capacities (``flow/route/layer_adjust.tcl``,
+  for global routing and for the tree's trial route).
+
+The trials l4 and a1 route with the platform's track and layer settings but
+without the flow's pin-access step, so their absolute figures differ from
+those of the flow's global route step (r5 there: 64.9 ps on the same tree);
+only the comparison between them is meant.

@@ -150,6 +150,9 @@ proc group_means {groups} {
 }
 set offsets [dict create]
 if {$parasitics eq "placement" && [info exists ::env(CLOCK_BALANCE_TRIAL_ROUTE)] && $::env(CLOCK_BALANCE_TRIAL_ROUTE)} {
+  if {[info exists ::env(PCR_LAYER_ADJUST_TCL)] && $::env(PCR_LAYER_ADJUST_TCL) ne ""} {
+    source $::env(PCR_LAYER_ADJUST_TCL)
+  }
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
   set routed [group_means [group_arrivals $block]]
