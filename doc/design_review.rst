@@ -290,7 +290,9 @@ ran, and rows C6 and C13 cover both versions.
        and leave a group alone when its deficit is under one stage.
      - check-db on r3 (insertion miss). r4 rounds the count to the nearest
        pad at 28 ps: its insertion fell to 322.1 to 369.0 ps, but its spread
-       on placement parasitics was 46.9 ps against r3's 31.1 ps. Open.
+       on placement parasitics was 46.9 ps against r3's 31.1 ps. r5 keeps
+       that rounding; routed, its ``core_clk`` arrivals run from 312.6 to
+       373.7 ps, so check-db still misses the insertion target. Open.
    * - C3
      - The pads are sized on placement parasitics, which do not hold after
        routing. On r2's final database the mean arrival of the register gates'
@@ -312,7 +314,13 @@ ran, and rows C6 and C13 cover both versions.
        tree, and sign-off found 70 to 79 ps of port-register skew. On r4,
        ``post_grt.tcl`` balanced the groups again on global-route parasitics
        (means within 54 ps, 1,757 more pads), but the next estimate stopped
-       with EST-0104, so ``GRT_BALANCE`` is off. Open.
+       with EST-0104, so ``GRT_BALANCE`` is off. Since 3819a49 the tree is
+       padded on the placement estimate plus each group's offset on one
+       trial global route, the gate clusters are 40 um at most, and nets
+       wider than 70 um are split (``runs/r5_clock_tree.rst``, trials e0 to
+       e11). r5, routed: 312.6 to 373.7 ps (61.1 ps), and sign-off's
+       port-register skew 29.9 ps, within its 45 ps. The 50 ps of check-db
+       is still missed. Open.
    * - C4
      - Padding moves a group's mean, never the spread below its gate.
        ``u_norm/u_product.u_gate.u_icg`` clocks 318 registers over 73 x 85 um,
@@ -342,7 +350,12 @@ ran, and rows C6 and C13 cover both versions.
        add a level to the gates' tree, and put a root buffer at the ``clk``
        pin.
      - Open. Sign-off clocks (slew at TT). No project script yet reads the slew
-       at every tree pin at each corner, as the requirements ask.
+       at every tree pin at each corner, as the requirements ask. Since
+       3819a49 the gates' tree has a second level and nets wider than 70 um
+       are split; r5's worst clock pins are the twelve registers of one
+       leaf net of the normalizer's write gate, 95.1 ps at TT, because the
+       global router routes leaf clock nets as signals, over crowded M2 and
+       M3 there. af5e036 derates M2 and M3 more at global route (run r6).
    * - C6
      - As first read, ``vt_swap.tcl`` swapped the cell of every output pin of
        ``[$end path] pins``, a list that runs back through the launch clock
@@ -465,8 +478,12 @@ ran, and rows C6 and C13 cover both versions.
      - Keep hold buffers in the routed repair for misses beyond one Vt step,
        with their nets rerouted in a held-wire session, or close hold at global
        route with the margin that extraction takes away.
-     - Open. A routed repair run whose hold endpoint count falls to zero, and
-       sign-off hold.
+     - A routed repair run whose hold endpoint count falls to zero, and
+       sign-off hold. Closed by r5: with the tree balanced against its
+       routes, 11 endpoints missed hold at global route before repair (r3:
+       690), repair there ended at the 10 ps margin, the routed repair's Vt
+       swaps ended at +10.0 ps on extraction, and sign-off hold was +22.1,
+       +14.7 and +6.6 ps at SS, TT and FF.
 
 No finding came from the reserved M7 tracks. The first version of the routed
 repair rerouted only the nets of new cells, because every old cell was locked

@@ -21,6 +21,8 @@ r3    c6e6ef9 (tree),        sign-off        +8.2       0           -37.4 (FF)  
 r4    9b484e3, r3's          global route    -103.1     -           -70.6         0         -            -
       placement                              before
                                              repair
+r5    3819a49, clean         sign-off        +4.8       0           +6.6 (FF)     0         0 markers,   15,216 um2
+      checkout                                                                              deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 =====  ===========================  ============================================
@@ -46,6 +48,17 @@ r3     c6e6ef9 and later            two-cut grid stacks, scan port buffers,
 r4     working tree after r3        tree builder's delay buffers all removed,
                                     groups balanced again on global-route
                                     parasitics (``r3_closure.rst``)
+e0-e11 trials on r3's placement     why the routed tree fell apart, and the
+       (3819a49 working tree)       tree settings that r5 takes
+                                    (``r5_clock_tree.rst``)
+r5     3819a49, clean checkout      tree built against its trial routes: hold,
+                                    port skew and signal slew close, clock-pin
+                                    slew stays open on one leaf net
+                                    (``r5_clock_tree.rst``)
+t1,    r5's databases               a far leaf buffer moved to its registers
+l4, a1                              mends one net and not the region; M2 and
+                                    M3 derated more route the clock leaves
+                                    on upper layers (``r5_clock_tree.rst``)
 =====  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as

@@ -144,3 +144,66 @@ The trials l4 and a1 route with the platform's track and layer settings but
 without the flow's pin-access step, so their absolute figures differ from
 those of the flow's global route step (r5 there: 64.9 ps on the same tree);
 only the comparison between them is meant.
+
+Run r5
+------
+
+r5 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+3819a49, at the Makefile's 8 threads, from 14:37 to 16:59 (2 h 22 min with
+the views and project checks). The same commit was also started in the
+working checkout from r3's placement and stopped during detailed routing;
+its tree and global-route steps gave the same figures (1,159 pads, 8,113 hold
+buffers, the same slacks), and the global-route figures below that need a
+database of their own (the sink spread) were read on that copy.
+
+Synthesis and placement gave r3's figures again (104,517 cells, 20,315.4 um2
+of instances after detailed placement). Step by step, from the flow's logs:
+
+- Clock tree, 13 min: 43 delay buffers of the tree builder removed, 9 nets
+  split with 21 buffers, trial-route offsets of 2.8 to 118.5 ps (median
+  13.4), 1,159 pads, 8,113 hold buffers (r3: 8,554). After repair on the
+  placement estimate: setup +48.9 ps, hold +5.9 ps.
+- Global route, 16 min, no overflow. Before repair: setup -94.4 ps, hold
+  -15.8 ps with 11 endpoints below zero (r3: -176.8 ps, -124.0 ps and 690).
+  Repair put in 105 buffers on 62 nets for slew and 382 hold buffers (r3:
+  1,134), and ended at setup +10.2 ps and hold +10.0 ps, the margin (r3:
+  +10.5 and -47.8 ps). On its parasitics the sinks spread from 360.4 to
+  425.3 ps.
+- Detailed route, 40 min 34 s, no violation left, 17.8 GB at peak.
+- Routed repair on the extracted database: from setup +21.5 ps and hold
+  +3.6 ps to +2.7 and +10.0 ps, with 362 cells moved to a slower Vt and none
+  to a faster one.
+
+================================  ==========================  ==========================
+Figure (SS unless named)          r3                          r5
+================================  ==========================  ==========================
+Setup WNS, func SS / TT / FF      +8.2 / +222.2 / +265.6 ps   +4.8 / +188.1 / +252.2 ps
+Setup WNS, shift SS               +468.6 ps                   +422.9 ps
+Hold WNS, SS / TT / FF            +13.7 / -9.8 / -37.4 ps     +22.1 / +14.7 / +6.6 ps
+``core_clk`` routed, ``make       316.5 to 433.6 ps,          312.6 to 373.7 ps,
+clock-png`` (no derate)           117.0 ps                    61.1 ps
+Sign-off clock skew, mean         111.9 ps, 335.7 ps          59.1 ps, 332.4 ps
+arrival
+Port-register skew                78.9 ps                     29.9 ps (limit 45)
+Clock-pin slew at TT              90.0 ps (12 pins)           95.1 ps (12 pins)
+Signal slew                       0.329 ns at FF (34 pins)    within 0.32 ns
+Static IR drop                    1.72% (12.06 mV)            1.57% (11.02 mV)
+Power (clock)                     101.7 mW (12.5)             102.0 mW (12.9)
+Cell area                         15,277.0 um2                15,215.7 um2
+Router markers, DRC, LVS          0, 0, pass                  0, 0, pass
+Mutants caught (all, control),    93.3%, 80.0%                93.3%, 80.0%
+own bench alone
+Sign-off                          FAIL, 23 pass               FAIL, 25 pass
+================================  ==========================  ==========================
+
+Sign-off failed three checks. ``slack`` and ``electrical`` failed only on
+their pending rows for hold and signal slew, which nothing failed under any
+more; ``clocks`` failed on the stale port-skew row and on the clock-pin slew
+at TT: 95.1 ps on the twelve ``u_norm/wr_data`` registers of the write
+gate's leaf net, the net that the global router routed over M2 and M3 (see
+above). The three stale rows are gone from ``signoff/pending`` since
+1883a42. The project checks: ``check-scan``, ``check-xprop``,
+``check-layers`` (GDS and LEF), ``check-vt`` (SLVT 0.74% of the cells) and
+``check-bench-figures`` passed; ``check-db`` missed the skew (61.1 ps
+against 50) and the insertion (373.7 ps against under 300). ``make views``
+took 13.5 minutes of the run.
