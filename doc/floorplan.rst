@@ -436,33 +436,39 @@ the crowded region between the output macros, and half the clock wire lay on
 M2 and M3, much of it in pin access. The two-cut grid stacks leave those
 layers more room.
 
-=================================  =====================  ====================
-Figure, slow corner,               r2                     r3
+=================================  =====================  ====================  ====================
+Figure, slow corner,               r2                     r3                    r5
 placement parasitics
-=================================  =====================  ====================
-``core_clk`` insertion             333.2 to 447.0 ps      342.7 to 373.8 ps
-``core_clk`` skew                  113.8 ps               31.1 ps
-``apb_clk`` insertion, skew        160.8 to 179.7 ps      179.9 to 192.1 ps,
+=================================  =====================  ====================  ====================
+``core_clk`` insertion             333.2 to 447.0 ps      342.7 to 373.8 ps     301.0 to 382.4 ps
+``core_clk`` skew                  113.8 ps               31.1 ps               81.4 ps (by design:
+                                                                                groups that route
+                                                                                late are left early
+                                                                                here)
+``apb_clk`` insertion, skew        160.8 to 179.7 ps      179.9 to 192.1 ps,    -
                                                           12.2 ps
-Delay or pad buffers               61 delay buffers       952 pad buffers
-Clock buffers and inverters        1,548                  2,468
-Hold buffers after the tree        8,572                  8,554
-=================================  =====================  ====================
+Delay or pad buffers               61 delay buffers       952 pad buffers       1,159 pad buffers,
+                                                                                21 split buffers
+Clock buffers and inverters        1,548                  2,468                 -
+Hold buffers after the tree        8,572                  8,554                 8,113
+=================================  =====================  ====================  ====================
 
 The targets for the routed block are a ``core_clk`` skew of at most 50 ps
 over every register and memory clock pin, and an insertion delay under
 300 ps, both at the slow corner, and ``make check-db`` fails when either is
-missed. The tree above meets the skew target on placement parasitics but not
-the insertion target: the root is at the south edge, and the farthest
-registers are about 290 um of wire away.
+missed. r3's tree met the skew target on placement parasitics but not the
+insertion target: the root is at the south edge, and the farthest registers
+are about 290 um of wire away.
 
 Routed, r3's ``core_clk`` arrivals spread from 316.5 to 433.6 ps (117 ps):
-most groups came earlier than on placement parasitics, and about 2,800 gated
-registers on branches that the router took the long way came later, up to
-80 ps. The balance holds only where the parasitics that it was measured on
-hold. Since r3 the script removes every delay buffer of the tree builder
-(r3 kept 29 inside modules) and rounds each chain to the nearest 28 ps pad,
-and ``post_grt.tcl`` can balance the groups again on global-route
-parasitics (``GRT_BALANCE``). That second balance brought r4's group means to
-within 54 ps on global-route parasitics, but the parasitics estimate after it
-stopped (EST-0104), so it is off. The run record gives the figures.
+the gates' tree had a single level, and two of its branch nets ran over half
+the die, so that their far groups came up to 100 ps later than on the
+placement estimate. The tree of r5 (commit 3819a49) has gate clusters of
+40 um, splits wide nets and pads against a trial global route; routed, its
+arrivals run from 312.6 to 373.7 ps (61.1 ps, and 36.7 ps from the 1st to
+the 99th percentile), and sign-off's port-register skew is 29.9 ps. The
+latest sinks are on leaf nets of the normalizer's write gate, which the
+global router routes as signals over crowded M2 and M3 (the clock layer
+range binds only nets that reach no register). ``runs/r5_clock_tree.rst``
+gives the trials and figures; af5e036 derates M2 and M3 more at global
+route for that reason.
