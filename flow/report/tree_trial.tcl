@@ -7,7 +7,8 @@
 # TRIAL_STAGE=grt: route TRIAL_OUT.odb globally and dump the tree on those
 #   routes to TRIAL_OUT.grt.txt.
 # Both read TRIAL_LIBS (the slow corner's Liberty) and TRIAL_SDC, and time
-# without derates. tree_stats.py summarises the dumps.
+# without derates. PCR_LAYER_ADJUST_TCL, when set, gives both global routes
+# the flow's layer capacities. tree_stats.py summarises the dumps.
 # Dump lines:
 #   SINK pin arrival net
 #   NET name level driver master driver_input_arrival pins buffers
@@ -118,6 +119,9 @@ if {$::env(TRIAL_STAGE) eq "cts"} {
   set ::env(MIN_CLK_ROUTING_LAYER) M4
   set ::env(MAX_ROUTING_LAYER) M7
   source [file join $platform fastroute.tcl]
+  if {[info exists ::env(PCR_LAYER_ADJUST_TCL)] && $::env(PCR_LAYER_ADJUST_TCL) ne ""} {
+    source $::env(PCR_LAYER_ADJUST_TCL)
+  }
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
   dump_tree $::env(TRIAL_OUT).grt.txt
