@@ -152,11 +152,7 @@ proc vt_swap_hold {margin setup_guard passes path_count} {
 proc vt_swap_slew {limit margin hold_guard} {
   set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
   set drivers [dict create]
-  # Reports print rather than return, so the report is caught as a string
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -format end -digits 4
-  set report [sta::redirect_string_end]
-  foreach line [split $report "\n"] {
+  foreach line [split [report_check_types -max_slew -violators -format end -digits 4] "\n"] {
     if {[llength $line] < 4 || [string first / [lindex $line 0]] < 0} {
       continue
     }
