@@ -127,11 +127,6 @@ export PCR_ECO_DIR             = $(PCR_ROOT)/flow/eco
 export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_SETUP_GUARD    = 40
-# Drivers of nets within 5% of Liberty's 320 ps slew limit go one Vt faster
-# when their paths keep 20 ps of hold slack
-export ECO_SLEW_LIMIT          = 320
-export ECO_SLEW_MARGIN         = 0.05
-export ECO_SLEW_HOLD_GUARD     = 20
 
 # Timing repair margins on the built tree (ps)
 # On r2 the placement estimate read near-critical endpoints 52 ps (median)

@@ -39,8 +39,6 @@ report_routed "before repair"
 source $::env(PCR_ECO_DIR)/vt_swap.tcl
 puts "repair_routed: [vt_swap_setup $::env(ECO_SETUP_MARGIN) 8 500] cells swapped to a faster Vt"
 puts "repair_routed: [vt_swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_GUARD) 8 2000] cells swapped to a slower Vt"
-puts "repair_routed: [vt_swap_slew $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN) $::env(ECO_SLEW_HOLD_GUARD)] drivers swapped to a faster Vt for slew"
-report_check_types -max_slew -max_capacitance -violators -format end
 
 # Time the repaired block and keep it as the routed database
 report_routed "after repair"

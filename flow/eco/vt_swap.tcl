@@ -138,55 +138,3 @@ proc vt_swap_hold {margin setup_guard passes path_count} {
   }
   return $swapped
 }
-
-# Slew repair by threshold swaps
-# A net whose slew comes within margin (a fraction) of its limit at some
-# corner gets a driver one flavour faster, when every path through the driver
-# keeps hold_guard of hold slack; a faster flavour drives the same load with
-# a lower output resistance. The pins are found by reporting slew against a
-# design limit tightened by the margin, which is then set back to the limit
-# (the Liberty pins' own limit, so that nothing else changes).
-# Clock nets are left alone. r6 signed off one net of 99 loads at 326.6 ps
-# against 320 ps at FF with nothing else over, and this pass runs after the
-# hold swaps, so that a hold swap cannot take a driver back.
-proc vt_swap_slew {limit margin hold_guard} {
-  set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
-  set drivers [dict create]
-  foreach line [split [report_check_types -max_slew -violators -format end -digits 4] "\n"] {
-    if {[llength $line] < 4 || [string first / [lindex $line 0]] < 0} {
-      continue
-    }
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {[llength $pin] == 0} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name $driver] $driver
-    }
-  }
-  set swapped 0
-  dict for {name driver} $drivers {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {$inst eq "NULL" || [$inst isBlock]} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    set hold [get_property $driver slack_min]
-    set master [faster_master [[$inst getMaster] getName]]
-    if {$master ne "" && $hold ne "" && $hold >= $hold_guard && [$inst swapMaster $master]} {
-      incr swapped
-      puts "vt_swap: slew, [$inst getName] to [$master getName]"
-    }
-  }
-  set_max_transition $limit [current_design]
-  puts [format "vt_swap: slew, %d drivers within %.0f%% of %.1f ps, %d swapped" \
-    [dict size $drivers] [expr {100 * $margin}] $limit $swapped]
-  return $swapped
-}
