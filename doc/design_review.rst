@@ -292,7 +292,8 @@ ran, and rows C6 and C13 cover both versions.
        pad at 28 ps: its insertion fell to 322.1 to 369.0 ps, but its spread
        on placement parasitics was 46.9 ps against r3's 31.1 ps. r5 keeps
        that rounding; routed, its ``core_clk`` arrivals run from 312.6 to
-       373.7 ps, so check-db still misses the insertion target. Open.
+       373.7 ps (r6: 317.6 to 385.6 ps), so check-db still misses the
+       insertion target. Open.
    * - C3
      - The pads are sized on placement parasitics, which do not hold after
        routing. On r2's final database the mean arrival of the register gates'
@@ -319,8 +320,11 @@ ran, and rows C6 and C13 cover both versions.
        trial global route, the gate clusters are 40 um at most, and nets
        wider than 70 um are split (``runs/r5_clock_tree.rst``, trials e0 to
        e11). r5, routed: 312.6 to 373.7 ps (61.1 ps), and sign-off's
-       port-register skew 29.9 ps, within its 45 ps. The 50 ps of check-db
-       is still missed. Open.
+       port-register skew 29.9 ps, within its 45 ps. r6 (M2 and M3 derated
+       at global route): 317.6 to 385.6 ps (68.0 ps, 37.3 ps from the 1st
+       to the 99th percentile), port-register skew 20.5 ps. The 50 ps of
+       check-db is still missed, by one egress gate's group at 385 ps.
+       Open.
    * - C4
      - Padding moves a group's mean, never the spread below its gate.
        ``u_norm/u_product.u_gate.u_icg`` clocks 318 registers over 73 x 85 um,
@@ -349,13 +353,14 @@ ran, and rows C6 and C13 cover both versions.
      - Give the builder a clock slew and capacitance limit that it meets at SS,
        add a level to the gates' tree, and put a root buffer at the ``clk``
        pin.
-     - Open. Sign-off clocks (slew at TT). No project script yet reads the slew
+     - Sign-off clocks (slew at TT). No project script yet reads the slew
        at every tree pin at each corner, as the requirements ask. Since
        3819a49 the gates' tree has a second level and nets wider than 70 um
        are split; r5's worst clock pins are the twelve registers of one
        leaf net of the normalizer's write gate, 95.1 ps at TT, because the
        global router routes leaf clock nets as signals, over crowded M2 and
-       M3 there. af5e036 derates M2 and M3 more at global route (run r6).
+       M3 there. af5e036 derates M2 and M3 more at global route. Closed by
+       r6: the worst clock pin at TT is 59.0 ps.
    * - C6
      - As first read, ``vt_swap.tcl`` swapped the cell of every output pin of
        ``[$end path] pins``, a list that runs back through the launch clock

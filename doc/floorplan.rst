@@ -471,4 +471,7 @@ latest sinks are on leaf nets of the normalizer's write gate, which the
 global router routes as signals over crowded M2 and M3 (the clock layer
 range binds only nets that reach no register). ``runs/r5_clock_tree.rst``
 gives the trials and figures; af5e036 derates M2 and M3 more at global
-route for that reason.
+route for that reason. With it (run r6) the arrivals run from 317.6 to
+385.6 ps (68.0 ps, 37.3 ps from the 1st to the 99th percentile), the worst
+clock pin at TT has 59.0 ps of slew, and the port-register skew is 20.5 ps;
+the latest sinks are then some 20 registers of one egress gate.

@@ -70,20 +70,20 @@ The chip grid's own drop down to those ends adds to it and must fit the top's
 share of the chip budget.
 
 ======================================  ============================================
-Figure (runs r3 and r5)                 Value
+Figure (runs r3 and r6)                 Value
 ======================================  ============================================
 Power at placement (TT, 0.7 V, every    91.96 mW, 131.4 mA a rail
 net at activity 0.1, no clock tree)
 Worst static drop at placement          VDD 1.65%, VSS 1.75%
-Power of the routed block (r5          102.0 mW, of which the memories take
-sign-off, workload at 900 ps)           55.6 mW and the clock 12.9 mW
-Worst static drop of the routed block   11.02 mV, 1.57% of 0.7 V
-(r5 sign-off, fed at every strap end)
+Power of the routed block (r6          101.1 mW, of which the memories take
+sign-off, workload at 900 ps)           55.6 mW and the clock 12.1 mW
+Worst static drop of the routed block   10.88 mV, 1.55% of 0.7 V
+(r6 sign-off, fed at every strap end)
 ======================================  ============================================
 
-The block's drop thus takes 1.57 of the 2 points, and the chip grid down to
-the strap ends may take at most 0.43 points (3.0 mV) wherever a block is
-placed. The placement figures are r3's, whose placement r5 repeated. The
+The block's drop thus takes 1.55 of the 2 points, and the chip grid down to
+the strap ends may take at most 0.45 points (3.1 mV) wherever a block is
+placed. The placement figures are r3's, whose placement r6 repeated. The
 figures of the memories are estimates, since the kit gives them typical
 timing and power only.
 
@@ -119,17 +119,17 @@ inside the block, and the block's SDC bounds them by one core period with the
 clock latency ignored and no hold check. Each clock has its own tree inside
 the block. The top must balance its clock at the block's port against the
 block's mean insertion delay below, which sign-off measured on the routed
-block (run r5); the port budgets of the next section count from it.
+block (run r6); the port budgets of the next section count from it.
 
 =============  ===========  ===========  ===========  ==============
 Clock          SS           TT           FF           Spread at SS
 =============  ===========  ===========  ===========  ==============
-``core_clk``   332.4 ps     247.8 ps     199.4 ps     59.1 ps
-``apb_clk``    176.0 ps     129.0 ps     101.9 ps     -
+``core_clk``   329.1 ps     245.6 ps     198.0 ps     67.4 ps
+``apb_clk``    176.3 ps     129.2 ps     102.1 ps     -
 =============  ===========  ===========  ===========  ==============
 
 The ``core_clk`` spread misses the block's 50 ps target, but the registers
-on port paths arrive within 29.9 ps of the mean at SS, inside sign-off's
+on port paths arrive within 20.5 ps of the mean at SS, inside sign-off's
 45 ps, so the port budgets below hold against the mean. The
 figures of paths through the memories are estimates (typical-only views).
 
@@ -196,7 +196,7 @@ constrained. There are ten chains, ``scan_in[i]`` to
 ``scan_out[i]``, shifting on rising edges. Chains 0 to 8 run on ``clk`` and
 chain 9 on ``pclk``. Each of chains 0 to 8 holds 1,268 or 1,269 flip-flops
 (11,417 in all) and chain 9 holds 114, and 116 clock gates take their test
-enable from ``scan_en`` (run r3; in r5 ``check-scan`` traced the same
+enable from ``scan_en`` (run r3; in r6 ``check-scan`` traced the same
 11,531 scan flops in ten chains). Each ``scan_out`` port is driven by its own
 ``BUFx4_ASAP7_75t_L`` beside the pin.
 
@@ -349,19 +349,19 @@ differs from ``build/platform/asap7_7m/``, the platform that the flow used.
 Figures of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` on r5's final database, inside r5's ``make signoff`` from a
-clean checkout of commit 3819a49 (one session a step, four threads, while
+``make views`` on r6's final database, inside r6's ``make signoff`` from a
+clean checkout of commit af5e036 (one session a step, four threads, while
 other jobs shared the machine):
 
 =============================================================  ============================================
-Figure                                                          r5
+Figure                                                          r6
 =============================================================  ============================================
-Run time of ``make views`` (steps one after another)            13.5 minutes
-Reference register of ``core_clk``, arrival at SS (func)        ``u_norm/delay_q[550]``, 314.1 to 362.0 ps;
-                                                                each SDC's header gives its own corner
-                                                                and register
-Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/cfg_send_n4_q[0]``, 164.6 to
-                                                                190.1 ps
+Run time of ``make views`` (steps one after another)            12 minutes
+Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_bitmap[1].bitmap_q[66]``, 310.4
+                                                                to 358.3 ps; each SDC's header gives its
+                                                                own corner and register
+Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/cfg_send_n4_q[0]``, 164.5 to
+                                                                190.0 ps
 Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every constrained port (376 setup
                                                                 and 374 hold in func, 220 and 218 in shift)
 LEF check                                                       1,256 reserved tracks open, 2,512 other

@@ -23,6 +23,8 @@ r4    9b484e3, r3's          global route    -103.1     -           -70.6       
                                              repair
 r5    3819a49, clean         sign-off        +4.8       0           +6.6 (FF)     0         0 markers,   15,216 um2
       checkout                                                                              deck 0
+r6    af5e036, clean         sign-off        +15.3      0           +8.9 (FF)     0         0 markers,   15,170 um2
+      checkout (v1.0)                                                                       deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 =====  ===========================  ============================================
@@ -59,10 +61,20 @@ t1,    r5's databases               a far leaf buffer moved to its registers
 l4, a1                              mends one net and not the region; M2 and
                                     M3 derated more route the clock leaves
                                     on upper layers (``r5_clock_tree.rst``)
+r6     af5e036, clean checkout      release 1.0: M2 and M3 derated at global
+                                    route close the clock-pin slew; one net of
+                                    99 loads misses signal slew at FF by 2%
+                                    (``r6_release.rst``)
+r6e    r6's detailed-route          a faster Vt for that net's driver moves
+       database, 32abb8f            its slew by 2.4 ps only, so the routed
+                                    repair stays as r6 ran it
+                                    (``r6_release.rst``)
 =====  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
 ``signoff run --record`` wrote them; the ``record`` check holds later runs to
 it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
 placement-png`` (``placement.png``) and ``make clock-png``
-(``clock_arrivals.png``), each from the run that the record names.
+(``clock_arrivals.png``), each from the run that the record names:
+``layout.png`` and ``clock_arrivals.png`` are r6's, and ``placement.png`` is
+r5's placement, which r6 repeated. ``signoff.csv`` is r6's.
