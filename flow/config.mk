@@ -53,6 +53,7 @@ export CORE_MARGIN       = 2
 #   scan_replace.tcl  2_2 macro placement, after it: scan flops, before the grid
 #   pdn.tcl           2_4 grid
 #   scan_stitch.tcl   3_3 global placement, after it: chains ordered by location
+#   max_fanout.tcl    3_4 placement repair, before it (and again after the tree and at global route)
 #   pre_cts.tcl       4_1 clock tree, before it: memory clock gates
 #   post_cts.tcl      4_1 clock tree, after it: splitting, balancing and repair
 #   layer_adjust.tcl  5_1 global route, before it (and the tree's trial route): layer capacities
@@ -62,6 +63,7 @@ PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/scan/scan_replace.tcl \
             $(PCR_ROOT)/flow/floorplan/pdn.tcl \
             $(PCR_ROOT)/flow/scan/scan_stitch.tcl \
+            $(PCR_ROOT)/flow/place/max_fanout.tcl \
             $(PCR_ROOT)/flow/cts/pre_cts.tcl \
             $(PCR_ROOT)/flow/cts/post_cts.tcl \
             $(PCR_ROOT)/flow/cts/balance_tree.tcl \
@@ -81,6 +83,11 @@ export MACRO_ROWS_HALO_Y = 2.16
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Design repair keeps nets to this many loads (max_fanout.tcl gives the reason)
+export MAX_FANOUT     = 32
+export PRE_RESIZE_TCL = $(PCR_ROOT)/flow/place/max_fanout.tcl
+export PCR_FANOUT_TCL = $(PRE_RESIZE_TCL)
+
 # Clock tree: memory gates sized and placed first, early groups padded after,
 # then timing repaired on the built tree (doc/floorplan.rst, Clock tree)
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -99,6 +106,8 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
 # into groups, each with its own buffer (split_clock_nets.tcl)
 export CLOCK_SPLIT_CELL        = BUFx12_ASAP7_75t_L
 export CLOCK_SPLIT_SPAN        = 70
+# A sink that stands this much nearer (um) to a sibling of its buffer moves to it
+export CLOCK_REHOME_GAIN       = 10
 export CLOCK_PAD_CELL          = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_DELAY         = 28
 export CLOCK_BALANCE_QUANTILE  = 0.99

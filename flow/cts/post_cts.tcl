@@ -6,9 +6,11 @@ source [file join [file dirname $::env(POST_CTS_TCL)] balance_tree.tcl]
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PCR_SDC_FILE)
+source $::env(PCR_FANOUT_TCL)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+puts "post_cts: [sta::max_fanout_violation_count] nets above the fanout limit"
 
 # Repair setup and hold at both corners
 repair_timing_helper

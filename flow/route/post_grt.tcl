@@ -8,7 +8,41 @@ proc reroute_changes {report} {
   estimate_parasitics -global_routing
 }
 
+# Write each signal net whose worst load slew on the routed estimate is at
+# least a fraction of Liberty's limit, for comparison with extraction
+proc write_slew_nets {file fraction} {
+  set floor [expr {$fraction * 320.0}]
+  set out [open $file w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$driver ne "" && $worst >= $floor} {
+      puts $out [format "%s %d %s %.4f" [$net getName] $loads $driver [expr {$worst / 1000.0}]]
+      incr count
+    }
+  }
+  close $out
+  puts "post_grt: $count nets at or above [format %.0f $floor] ps of load slew written to [file tail $file]"
+}
+
 # Report where the routed estimate starts
+source $::env(PCR_FANOUT_TCL)
 estimate_parasitics -global_routing
 puts "post_grt: before repair"
 report_worst_slack -max -digits 1
@@ -27,9 +61,11 @@ if {$::env(GRT_BALANCE)} {
 }
 
 # Fix slew and capacitance on the routed lengths
-# r3 kept 10% of margin here and still signed off 34 pins at 329 ps against
-# Liberty's 320 ps at FF, on nets of 50 to 104 loads, so the margin is 20%.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# Against r6's extraction, the global-route estimate read the load slew low
+# by up to 24% at FF on nets of up to 47 loads, and by 35 to 47% on its one
+# net of 99 loads (runs/r7_release.rst). Nets now keep to 32 loads,
+# and a 25% margin brings a 24% underestimate to 93% of the limit.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 reroute_changes congestion_post_grt_design.rpt
 
 # Repair setup with the margin that extraction took from r2
@@ -53,6 +89,8 @@ if {$hold_misses > $::env(GRT_HOLD_CAP)} {
 }
 
 puts "post_grt: after repair"
+puts "post_grt: [sta::max_fanout_violation_count] nets above the fanout limit"
+write_slew_nets $::env(REPORTS_DIR)/5_1_grt_slew_nets.txt 0.8
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
