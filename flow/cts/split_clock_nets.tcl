@@ -181,6 +181,85 @@ foreach net [$block getNets] {
 }
 puts "split_clock_nets: $split_nets nets split, $::clock_split_count buffers of [$split_master getName]"
 
+# Hand each sink to the nearest buffer among its driver's siblings
+# The gate clusters reach 40 um, and a leaf buffer stands at its cluster's
+# centre, so a gate at the cluster's edge can sit far from its buffer and
+# near a sibling of it. On r6 the egress flight gate sat 30 um west of its
+# leaf buffer and 17 um from a sibling buffer of the same parent; its leaf
+# net routed at 26 fF, a pad came ahead of the gate, and its twenty registers
+# came last at 385 ps against 359 ps at the 99th percentile. Siblings carry
+# the same clock at the same depth, so a sink that stands more than
+# CLOCK_REHOME_GAIN nearer to a sibling than to its own buffer is moved to
+# the sibling's net. Every buffer keeps at least one sink.
+set rehomed 0
+set rehome_nets [expr {[info exists ::env(CLOCK_REHOME_GAIN)] && $::env(CLOCK_REHOME_GAIN) ne "" ? [$block getNets] : {}}]
+if {[llength $rehome_nets]} {
+  set rehome_gain [expr {$::env(CLOCK_REHOME_GAIN) * [$block getDbUnitsPerMicron]}]
+}
+foreach parent $rehome_nets {
+  if {[$parent getSigType] ne "CLOCK"} {
+    continue
+  }
+
+  # Collect the buffers that the parent net drives, with their own nets
+  set buffers {}
+  foreach iterm [$parent getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend buffers [list [$output getNet] $x $y]
+  }
+  if {[llength $buffers] < 2} {
+    continue
+  }
+
+  # Move sinks that stand clearly nearer to a sibling
+  foreach own $buffers {
+    lassign $own net bx by
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set left [llength $sinks]
+    foreach iterm $sinks {
+      if {$left <= 1} {
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set own_distance [expr {abs($x - $bx) + abs($y - $by)}]
+      set best ""
+      set best_distance $own_distance
+      foreach sibling $buffers {
+        lassign $sibling sibling_net sx sy
+        if {$sibling_net eq $net} {
+          continue
+        }
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $best_distance} {
+          set best $sibling_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $own_distance - $best_distance <= $rehome_gain} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr left -1
+      incr rehomed
+      puts [format "split_clock_nets: %s/%s moved from %s to %s, %.1f um nearer" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$best getName] \
+        [expr {($own_distance - $best_distance) / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+}
+if {[llength $rehome_nets]} {
+  puts "split_clock_nets: $rehomed clock sinks moved to a nearer sibling buffer"
+}
+
 # Move each clock buffer that stands far from its sinks to their centre
 # The tree builder places a leaf buffer at a point of its top tree, not at the
 # cluster that it drives: on r5's first tree a buffer of the normalizer's
