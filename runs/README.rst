@@ -24,57 +24,74 @@ r4    9b484e3, r3's          global route    -103.1     -           -70.6       
 r5    3819a49, clean         sign-off        +4.8       0           +6.6 (FF)     0         0 markers,   15,216 um2
       checkout                                                                              deck 0
 r6    af5e036, clean         sign-off        +15.3      0           +8.9 (FF)     0         0 markers,   15,170 um2
-      checkout (v1.0)                                                                       deck 0
+      checkout (1.0)                                                                        deck 0
+d7    411041a working        sign-off        +10.7      0           +6.7 (FF)     0         0 markers,   15,359 um2
+      tree, r6's global      preview                                                        deck 0
+      placement
+r7    0c28c26, clean         sign-off        +9.7       0           +7.7 (FF)     0         0 markers,   15,359 um2
+      checkout (1.1)                                                                        deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
-=====  ===========================  ============================================
-Run    Commit                       What it decided
-=====  ===========================  ============================================
-r1     6b47c5c, before the          the accumulator flag's fanout set the placed
-       accumulator flag copies      worst path; the output-macro region is the
-                                    routing hot spot
-r2     b8d9433                      placed within 15 ps of 900 ps at SS;
-                                    clock skew between gated and ungated
-                                    branches; first full run to GDS and sign-off
-ci1    b8d9433                      bench, coverage and mutants pass
-       6f4ff19 (sign-off)           r2's full sign-off in both modes: 21 checks
-                                    pass, 7 fail, each in signoff/pending
-s2     1d6abe3 (structure2),        the listed APB bits and the bench's
-       b28db8b (gatesim2)           power-on fix clear structure and gatesim
-eco    r2's routed database         hold buffers with rerouted nets restart
-                                    detailed routing across the design; the
-                                    routed repair swaps threshold voltages only
-r3     c6e6ef9 and later            two-cut grid stacks, scan port buffers,
-                                    balanced clock groups, repair at global
-                                    route (``r3_closure.rst``)
-r4     working tree after r3        tree builder's delay buffers all removed,
-                                    groups balanced again on global-route
-                                    parasitics (``r3_closure.rst``)
-e0-e11 trials on r3's placement     why the routed tree fell apart, and the
-       (3819a49 working tree)       tree settings that r5 takes
-                                    (``r5_clock_tree.rst``)
-r5     3819a49, clean checkout      tree built against its trial routes: hold,
-                                    port skew and signal slew close, clock-pin
-                                    slew stays open on one leaf net
-                                    (``r5_clock_tree.rst``)
-t1,    r5's databases               a far leaf buffer moved to its registers
-l4, a1                              mends one net and not the region; M2 and
-                                    M3 derated more route the clock leaves
-                                    on upper layers (``r5_clock_tree.rst``)
-r6     af5e036, clean checkout      release 1.0: M2 and M3 derated at global
-                                    route close the clock-pin slew; one net of
-                                    99 loads misses signal slew at FF by 2%
-                                    (``r6_release.rst``)
-r6e    r6's detailed-route          a faster Vt for that net's driver moves
-       database, 32abb8f            its slew by 2.4 ps only, so the routed
-                                    repair stays as r6 ran it
-                                    (``r6_release.rst``)
-=====  ===========================  ============================================
+======  ===========================  ============================================
+Run     Commit                       What it decided
+======  ===========================  ============================================
+r1      6b47c5c, before the          the accumulator flag's fanout set the placed
+        accumulator flag copies      worst path; the output-macro region is the
+                                     routing hot spot
+r2      b8d9433                      placed within 15 ps of 900 ps at SS;
+                                     clock skew between gated and ungated
+                                     branches; first full run to GDS and sign-off
+ci1     b8d9433                      bench, coverage and mutants pass
+        6f4ff19 (sign-off)           r2's full sign-off in both modes: 21 checks
+                                     pass, 7 fail, each in signoff/pending
+s2      1d6abe3 (structure2),        the listed APB bits and the bench's
+        b28db8b (gatesim2)           power-on fix clear structure and gatesim
+eco     r2's routed database         hold buffers with rerouted nets restart
+                                     detailed routing across the design; the
+                                     routed repair swaps threshold voltages only
+r3      c6e6ef9 and later            two-cut grid stacks, scan port buffers,
+                                     balanced clock groups, repair at global
+                                     route (``r3_closure.rst``)
+r4      working tree after r3        tree builder's delay buffers all removed,
+                                     groups balanced again on global-route
+                                     parasitics (``r3_closure.rst``)
+e0-e11  trials on r3's placement     why the routed tree fell apart, and the
+        (3819a49 working tree)       tree settings that r5 takes
+                                     (``r5_clock_tree.rst``)
+r5      3819a49, clean checkout      tree built against its trial routes: hold,
+                                     port skew and signal slew close, clock-pin
+                                     slew stays open on one leaf net
+                                     (``r5_clock_tree.rst``)
+t1,     r5's databases               a far leaf buffer moved to its registers
+l4, a1                               mends one net and not the region; M2 and
+                                     M3 derated more route the clock leaves
+                                     on upper layers (``r5_clock_tree.rst``)
+r6      af5e036, clean checkout      release 1.0: M2 and M3 derated at global
+                                     route close the clock-pin slew; one net of
+                                     99 loads misses signal slew at FF by 2%
+                                     (``r6_release.rst``)
+r6e     r6's detailed-route          a faster Vt for that net's driver moves
+        database, 32abb8f            its slew by 2.4 ps only, so the routed
+                                     repair stays as r6 ran it
+                                     (``r6_release.rst``)
+d7      411041a's flow on r6's       a fanout limit of 32 clears signal slew;
+        synthesis and global         the sibling step mends the egress group,
+        placement                    and the write gate comes last; a sign-off
+                                     preview passes all but ``record``
+                                     (``r7_release.rst``)
+ta, tc  trees on d7's and r6's       the fanout buffers and the sibling step
+        placements, outside the      each make the tree's latest sinks later
+        flow                         on the trial route (``r7_release.rst``)
+r7      0c28c26, clean checkout      release 1.1: SIGNOFF PASS in both modes;
+                                     detailed routing does not repeat d7's from
+                                     the same global route
+                                     (``r7_release.rst``)
+======  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
 ``signoff run --record`` wrote them; the ``record`` check holds later runs to
 it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
 placement-png`` (``placement.png``) and ``make clock-png``
 (``clock_arrivals.png``), each from the run that the record names:
-``layout.png`` and ``clock_arrivals.png`` are r6's, and ``placement.png`` is
-r5's placement, which r6 repeated. ``signoff.csv`` is r6's.
+``layout.png``, ``placement.png`` and ``clock_arrivals.png`` are r7's, and
+``signoff.csv`` is r7's.
