@@ -6,7 +6,7 @@ DESIGN_CONFIG ?= $(ROOT)/flow/config.mk
 PLATFORM_OUT  := $(ROOT)/build/platform/asap7_7m
 SIGNOFF_CONFIG := $(ROOT)/signoff/pcr_engine.toml
 
-# Runs repeat exactly only at a fixed thread count
+# Runs repeat exactly up to global route only at a fixed thread count; detailed routing varies
 NUM_CORES := 8
 
 # The platform's own list, which its config.mk overwrites, plus DFFHQx4, which has no scan twin

@@ -292,8 +292,8 @@ ran, and rows C6 and C13 cover both versions.
        pad at 28 ps: its insertion fell to 322.1 to 369.0 ps, but its spread
        on placement parasitics was 46.9 ps against r3's 31.1 ps. r5 keeps
        that rounding; routed, its ``core_clk`` arrivals run from 312.6 to
-       373.7 ps (r6: 317.6 to 385.6 ps), so check-db still misses the
-       insertion target. Open.
+       373.7 ps (r6: 317.6 to 385.6 ps; r7: 334.6 to 405.6 ps), so
+       check-db still misses the insertion target. Open.
    * - C3
      - The pads are sized on placement parasitics, which do not hold after
        routing. On r2's final database the mean arrival of the register gates'
@@ -324,7 +324,12 @@ ran, and rows C6 and C13 cover both versions.
        at global route): 317.6 to 385.6 ps (68.0 ps, 37.3 ps from the 1st
        to the 99th percentile), port-register skew 20.5 ps. The 50 ps of
        check-db is still missed, by one egress gate's group at 385 ps.
-       Open.
+       r7 hands each sink to a sibling buffer that stands more than 10 um
+       nearer (``runs/r7_release.rst``): the egress group came at 379.1 ps,
+       but the write gate's registers in the normalizer came last at up to
+       405.6 ps, and the sinks spread 71.1 ps (49.1 ps from the 1st to the
+       99th percentile). Port-register skew 24.3 ps, clock-pin slew at TT
+       33.5 ps (r6: 59.0 ps). Open.
    * - C4
      - Padding moves a group's mean, never the spread below its gate.
        ``u_norm/u_product.u_gate.u_icg`` clocks 318 registers over 73 x 85 um,
@@ -360,7 +365,9 @@ ran, and rows C6 and C13 cover both versions.
        leaf net of the normalizer's write gate, 95.1 ps at TT, because the
        global router routes leaf clock nets as signals, over crowded M2 and
        M3 there. af5e036 derates M2 and M3 more at global route. Closed by
-       r6: the worst clock pin at TT is 59.0 ps.
+       r6: the worst clock pin at TT is 59.0 ps; r7: 33.5 ps.
+       ``flow/report/slew_nets.tcl`` with ``SLEW_KIND=CLOCK`` now reads
+       the slew at every register clock pin for one corner's Liberty.
    * - C6
      - As first read, ``vt_swap.tcl`` swapped the cell of every output pin of
        ``[$end path] pins``, a list that runs back through the launch clock

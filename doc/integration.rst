@@ -70,20 +70,21 @@ The chip grid's own drop down to those ends adds to it and must fit the top's
 share of the chip budget.
 
 ======================================  ============================================
-Figure (runs r3 and r6)                 Value
+Figure (runs r3 and r7)                 Value
 ======================================  ============================================
 Power at placement (TT, 0.7 V, every    91.96 mW, 131.4 mA a rail
 net at activity 0.1, no clock tree)
 Worst static drop at placement          VDD 1.65%, VSS 1.75%
-Power of the routed block (r6          101.1 mW, of which the memories take
-sign-off, workload at 900 ps)           55.6 mW and the clock 12.1 mW
-Worst static drop of the routed block   10.88 mV, 1.55% of 0.7 V
-(r6 sign-off, fed at every strap end)
+Power of the routed block (r7           102.1 mW, of which the memories take
+sign-off, workload at 900 ps)           55.6 mW and the clock 12.8 mW
+Worst static drop of the routed block   11.04 mV, 1.58% of 0.7 V
+(r7 sign-off, fed at every strap end)
 ======================================  ============================================
 
-The block's drop thus takes 1.55 of the 2 points, and the chip grid down to
-the strap ends may take at most 0.45 points (3.1 mV) wherever a block is
-placed. The placement figures are r3's, whose placement r6 repeated. The
+The block's drop thus takes 1.58 of the 2 points, and the chip grid down to
+the strap ends may take at most 0.42 points (2.9 mV) wherever a block is
+placed. The placement figures are r3's; r7's placement adds 1,037 fanout
+buffers to r3's, and its placed IR estimate was not run. The
 figures of the memories are estimates, since the kit gives them typical
 timing and power only.
 
@@ -119,17 +120,17 @@ inside the block, and the block's SDC bounds them by one core period with the
 clock latency ignored and no hold check. Each clock has its own tree inside
 the block. The top must balance its clock at the block's port against the
 block's mean insertion delay below, which sign-off measured on the routed
-block (run r6); the port budgets of the next section count from it.
+block (run r7); the port budgets of the next section count from it.
 
 =============  ===========  ===========  ===========  ==============
 Clock          SS           TT           FF           Spread at SS
 =============  ===========  ===========  ===========  ==============
-``core_clk``   329.1 ps     245.6 ps     198.0 ps     67.4 ps
-``apb_clk``    176.3 ps     129.2 ps     102.1 ps     -
+``core_clk``   348.8 ps     260.9 ps     210.9 ps     69.6 ps
+``apb_clk``    176.4 ps     129.4 ps     102.2 ps     -
 =============  ===========  ===========  ===========  ==============
 
 The ``core_clk`` spread misses the block's 50 ps target, but the registers
-on port paths arrive within 20.5 ps of the mean at SS, inside sign-off's
+on port paths arrive within 24.3 ps of the mean at SS, inside sign-off's
 45 ps, so the port budgets below hold against the mean. The
 figures of paths through the memories are estimates (typical-only views).
 
@@ -349,19 +350,19 @@ differs from ``build/platform/asap7_7m/``, the platform that the flow used.
 Figures of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` on r6's final database, inside r6's ``make signoff`` from a
-clean checkout of commit af5e036 (one session a step, four threads, while
+``make views`` on r7's final database, inside r7's ``make signoff`` from a
+clean checkout of commit 0c28c26 (one session a step, four threads, while
 other jobs shared the machine):
 
 =============================================================  ============================================
-Figure                                                          r6
+Figure                                                          r7
 =============================================================  ============================================
-Run time of ``make views`` (steps one after another)            12 minutes
-Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_bitmap[1].bitmap_q[66]``, 310.4
-                                                                to 358.3 ps; each SDC's header gives its
+Run time of ``make views`` (steps one after another)            13 minutes
+Reference register of ``core_clk``, arrival at SS (func)        ``u_out/zero_flags_q[1][26]``, 331.8 to
+                                                                376.8 ps; each SDC's header gives its
                                                                 own corner and register
-Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/cfg_send_n4_q[0]``, 164.5 to
-                                                                190.0 ps
+Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/cfg_send_n4_q[0]``, 165.4 to
+                                                                190.9 ps
 Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every constrained port (376 setup
                                                                 and 374 hold in func, 220 and 218 in shift)
 LEF check                                                       1,256 reserved tracks open, 2,512 other
