@@ -69,6 +69,7 @@ def main():
     parser.add_argument("arrivals")
     parser.add_argument("png")
     parser.add_argument("--title", default="")
+    parser.add_argument("--source", action="append", default=[])
     args = parser.parse_args()
 
     arrivals = read_arrivals(args.arrivals)
@@ -145,8 +146,9 @@ def main():
     for y in range(PLOT_TOP + 12, PLOT_TOP + 26, 6):
         canvas.fill(legend_x, y, legend_x + 2, y + 4, MEAN)
     canvas.text(legend_x + 10, PLOT_TOP + 12, "mean", MEAN, 2)
+    sources = " and ".join(raster.build_name(path) for path in args.source or [args.arrivals])
     notes = ["Every bin that holds a sink is drawn at least 2 px high.",
-             f"Drawn by flow/report/clock_histogram.py from {args.arrivals}."]
+             f"Drawn by flow/report/clock_histogram.py from {sources}."]
     for row, line in enumerate(notes):
         canvas.text(PLOT_LEFT, HEIGHT - 34 + 14 * row, line, INK, 1)
 

@@ -7,6 +7,11 @@ import re
 import subprocess
 import sys
 
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import raster
+
 # Drawing order, bottom first: (name, layer, datatype, colour, stipple, line width)
 # Straps cover most of the die, so they are drawn with sparse 3 x 3 stipples.
 # The picture is drawn at three times its size and scaled down, which turns
@@ -33,6 +38,8 @@ STYLES = [
     ("die outline", DIE, 0, 0x9ad0ff, "hollow", 6),
 ]
 BACKGROUND = 0x0b0d12
+CAPTION_INK = 0xd8d8d8
+CAPTION_HEIGHT = 32
 METALS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
 
@@ -189,7 +196,7 @@ def mark_cells(db, layout, top, numbers, macro_pattern, sizes):
     return die
 
 
-def render(db, lay, layout, die, numbers, png, width):
+def render(db, lay, layout, die, numbers, png, width, caption):
     view = lay.LayoutView()
     view.set_config("background-color", f"#{BACKGROUND:06x}")
     view.set_config("grid-visible", "false")
@@ -245,9 +252,17 @@ def render(db, lay, layout, die, numbers, png, width):
     if share < 0.05:
         fail(f"the picture is empty ({100.0 * share:.1f}% of the die drawn, 5% needed); {png} not written")
 
+    # Copy the picture onto a canvas with room for the caption below it
+    canvas = raster.Canvas(width, height + CAPTION_HEIGHT, BACKGROUND)
+    values = numpy.array([[pixels.pixel(x, y) for x in range(width)] for y in range(height)], dtype=numpy.uint32)
+    for channel, shift in enumerate((16, 8, 0)):
+        canvas.pixels[:height, :, channel] = (values >> shift) & 0xff
+    canvas.text(int(0.02 * width), height + 6, caption, CAPTION_INK, 2)
+
     os.makedirs(os.path.dirname(os.path.abspath(png)), exist_ok=True)
-    pixels.write_png(png)
-    print(f"layout-png: wrote {png} ({width} x {height} px, {frame.width() * layout.dbu / width:.3f} um a pixel)")
+    canvas.write_png(png)
+    print(f"layout-png: wrote {png} ({canvas.width} x {canvas.height} px, "
+          f"{frame.width() * layout.dbu / width:.3f} um a pixel)")
 
 
 def main():
@@ -305,7 +320,8 @@ def main():
         print(f"layout-png: {name} {counts[0]} wire shapes, {counts[1]} strap shapes")
 
     die = mark_cells(db, layout, top, numbers, args.macros, macro_sizes(args.lef, args.macros))
-    render(db, lay, layout, die, numbers, args.png, args.width)
+    caption = f"pcr_engine layout from {raster.build_name(args.odb or args.gds)}"
+    render(db, lay, layout, die, numbers, args.png, args.width, caption)
 
 
 if __name__ == "__main__":

@@ -356,12 +356,11 @@ def main():
     draw_macros(canvas, macros, to_pixel)
     draw_unit_names(canvas, cells, die, dbu, to_pixel)
     pin_edges = draw_pins(canvas, pins, die, to_pixel)
-    source = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(args.odb))), os.path.basename(args.odb))
-    title = (f"pcr_engine placement ({source}), die {(die[2] - die[0]) / dbu:.1f} x {(die[3] - die[1]) / dbu:.1f} um,"
-             f" north up")
+    title = (f"pcr_engine placement ({os.path.basename(args.odb)}), die {(die[2] - die[0]) / dbu:.1f} x "
+             f"{(die[3] - die[1]) / dbu:.1f} um, north up")
     canvas.text(MARGIN, 10, title, INK, 2)
     bottom = draw_legend(canvas, origin_y + die_height + 48, counts, pin_counts, pin_edges, len(macros),
-                         args.odb)
+                         raster.build_name(args.odb))
     canvas.crop(bottom)
 
     output_folder = os.path.dirname(os.path.abspath(args.png))

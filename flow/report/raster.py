@@ -1,5 +1,6 @@
 # PNG canvas and bitmap font
 
+import os
 import struct
 import zlib
 
@@ -98,6 +99,23 @@ GLYPHS = {
 GLYPH_ROWS = 9
 ADVANCE = 6
 LINE = 11
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir))
+
+
+def build_name(path):
+    # Name a file by its place in the checkout, whatever the checkout's own path
+    # A relative path counts from the checkout. A file outside it is taken to
+    # come from another build folder and is named as it would stand under
+    # build/, from its flow/results part on, or else by its file name alone.
+    absolute = os.path.normpath(path if os.path.isabs(path) else os.path.join(ROOT, path))
+    relative = os.path.relpath(absolute, ROOT)
+    if relative != os.pardir and not relative.startswith(os.pardir + os.sep):
+        return relative.replace(os.sep, "/")
+    parts = absolute.split(os.sep)
+    for index in range(len(parts) - 1):
+        if parts[index:index + 2] == ["flow", "results"]:
+            return "/".join(["build"] + parts[index:])
+    return parts[-1]
 
 
 def glyph_bits(character):
@@ -137,6 +155,47 @@ class Canvas:
         self.fill(left, bottom - line, right, bottom, colour)
         self.fill(left, top, left + line, bottom, colour)
         self.fill(right - line, top, right, bottom, colour)
+
+    def line(self, x0, y0, x1, y1, colour, width=1):
+        # Step at most one pixel at a time and stamp a square of the width
+        steps = int(numpy.ceil(max(abs(x1 - x0), abs(y1 - y0)))) + 1
+        offset = (width - 1) / 2
+        paint = rgb(colour) if isinstance(colour, int) else colour
+        xs = numpy.rint(numpy.linspace(x0, x1, steps) - offset).astype(int)
+        ys = numpy.rint(numpy.linspace(y0, y1, steps) - offset).astype(int)
+        for dx in range(width):
+            for dy in range(width):
+                x = xs + dx
+                y = ys + dy
+                inside = (x >= 0) & (x < self.width) & (y >= 0) & (y < self.height)
+                self.pixels[y[inside], x[inside]] = paint
+
+    def marker(self, x, y, radius, colour, shape="disc", outline=None):
+        # Draw the outline as the same shape one pixel larger, underneath
+        if outline is not None:
+            self.marker(x, y, radius + 1, outline, shape)
+        size = int(numpy.ceil(radius))
+        dy, dx = numpy.mgrid[-size:size + 1, -size:size + 1]
+        if shape == "disc":
+            mask = dx * dx + dy * dy <= radius * radius + 0.5
+        elif shape == "diamond":
+            mask = abs(dx) + abs(dy) <= radius
+        elif shape == "triangle":
+            mask = (dy <= radius) & (2 * abs(dx) <= dy + radius)
+        elif shape == "square":
+            mask = (abs(dx) <= radius) & (abs(dy) <= radius)
+        elif shape == "ring":
+            distance = dx * dx + dy * dy
+            mask = (distance <= radius * radius + 0.5) & (distance >= (radius - 1.5) ** 2)
+        else:
+            raise ValueError(f"no marker shape {shape!r}")
+        left = int(round(x)) - size
+        top = int(round(y)) - size
+        x0, y0 = max(0, left), max(0, top)
+        x1, y1 = min(self.width, left + 2 * size + 1), min(self.height, top + 2 * size + 1)
+        if x0 < x1 and y0 < y1:
+            region = self.pixels[y0:y1, x0:x1]
+            region[mask[y0 - top:y1 - top, x0 - left:x1 - left]] = rgb(colour) if isinstance(colour, int) else colour
 
     def text_width(self, text, scale=1):
         return (len(text) * ADVANCE - 1) * scale

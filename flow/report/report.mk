@@ -7,6 +7,7 @@ PYTHON_EXE   ?= python3
 LAYOUT_ODB ?= build/flow/results/asap7/pcr_engine/base/6_final.odb
 LAYOUT_GDS ?=
 LAYOUT_PNG ?= runs/layout.png
+LAYOUT_WORK ?= $(REPORT_ROOT)/build/report
 
 # Derived seven-layer tech LEF first, then the cells and the two memories
 LAYOUT_LEFS = $(REPORT_ROOT)/build/platform/asap7_7m/lef/asap7_tech_1x_201209_7m.lef \
@@ -14,13 +15,13 @@ LAYOUT_LEFS = $(REPORT_ROOT)/build/platform/asap7_7m/lef/asap7_tech_1x_201209_7m
               $(REPORT_KIT)/lef/fakeram_32x46.lef \
               $(REPORT_KIT)/lef/fakeram_256x128.lef
 
-.PHONY: layout-png placement-png clock-png
+.PHONY: layout-png placement-png clock-png clock-tree-png
 
 # Draw from the GDS when one is given, otherwise from a DEF of the database
 layout-png:
 	$(PYTHON_EXE) $(REPORT_ROOT)/flow/report/layout_png.py \
 	  $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS),--odb $(LAYOUT_ODB)) --png $(LAYOUT_PNG) \
-	  --work $(REPORT_ROOT)/build/report --lyt $(REPORT_KIT)/KLayout/asap7.lyt \
+	  --work $(LAYOUT_WORK) --lyt $(REPORT_KIT)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(LAYOUT_LEFS))
 
 # Placement by unit
@@ -48,4 +49,29 @@ clock-png:
 	ARRIVAL_SETRC=$(REPORT_ROOT)/build/platform/asap7_7m/setRC.tcl ARRIVAL_LIBS="$(REPORT_LIBS)" \
 	openroad -exit -no_init -threads 2 $(REPORT_ROOT)/flow/report/clock_arrivals.tcl
 	python3 $(REPORT_ROOT)/flow/report/clock_histogram.py $(CLOCK_ARRIVALS) $(CLOCK_PNG) \
+	  --source $(CLOCK_ODB) $(if $(CLOCK_SPEF),--source $(CLOCK_SPEF)) \
 	  --title "core_clk arrival at SS without derate, $(notdir $(CLOCK_ODB)), $(if $(CLOCK_SPEF),$(notdir $(CLOCK_SPEF)),placement estimate)"
+
+# Core clock tree over the floorplan
+CLOCK_TREE_ODB ?= build/flow/results/asap7/pcr_engine/base/6_final.odb
+CLOCK_TREE_PNG ?= runs/clock_tree.png
+
+clock-tree-png:
+	openroad -python -no_init -threads 2 $(REPORT_ROOT)/flow/report/clock_tree_png.py $(CLOCK_TREE_ODB) $(CLOCK_TREE_PNG)
+
+# Cell, power and clock table of one run
+# TABLE_RUN names the run. The results and sign-off folders default to those
+# of the current build.
+TABLE_RUN     ?=
+TABLE_RESULTS ?= build/flow/results/asap7/pcr_engine/base
+TABLE_SIGNOFF ?= build/signoff/pcr_engine
+TABLE_OUT     ?= build/report_table
+
+.PHONY: cell-table
+
+cell-table:
+	@test -n "$(TABLE_RUN)" || { echo "cell-table: FAIL TABLE_RUN is not set"; exit 1; }
+	openroad -python -no_init -exit -threads 2 $(REPORT_ROOT)/flow/report/cell_table.py \
+	  --run $(TABLE_RUN) --results $(TABLE_RESULTS) --signoff $(TABLE_SIGNOFF) \
+	  --limits $(REPORT_ROOT)/signoff/pcr_engine.limits.toml --sdc $(REPORT_ROOT)/flow/constraints/pcr_engine.sdc \
+	  --libs "$(REPORT_LIBS)" --out $(TABLE_OUT)
