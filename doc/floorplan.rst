@@ -377,6 +377,25 @@ and the grid. In the base run 11,508 flip-flops were swapped to ``SDFH``
 cells. The first stages of the six synchronizers (two for the resets, four
 for the configuration and status handshakes) were kept as plain flip-flops.
 
+Scan chains
+-----------
+
+The chains are stitched twice. After global placement,
+``flow/scan/scan_stitch.tcl`` cuts the ``core_clk`` flip-flops into nine strips
+and orders each along a U, so that both ends lie near the scan ports. After
+the clock tree, ``flow/cts/scan_restitch.tcl`` stitches chains 0 to 8 again in
+the order of the tree: it walks the tree depth first from ``clk``, keeps the
+flip-flops of one leaf net together, and at each net visits the branch whose
+nearest flip-flop lies closest to the last one. The walk is cut into nine
+chains of 1,268 or 1,269 flip-flops on the same ports. Neighbours then share
+their clock path down to one leaf buffer or gate, so the 5% OCV derate acts
+only on the last stages, and the shift hold needs few buffers. No lockup
+latch is used, because no chain leaves its clock. A scan wire that leaves a
+flip-flop for more than 20 um starts at a ``BUFx4_ASAP7_75t_L`` beside it, and
+a scan wire longer than 80 um (``SCAN_WIRE_REACH``) gets repeaters, since a
+chain now starts and ends wherever its part of the tree lies. Chain 9
+(``apb_clk``) keeps its first order.
+
 Clock trees
 -----------
 
@@ -385,12 +404,14 @@ Both clocks enter at the south centre on M5, ``clk`` beside ``rst_n`` and
 ``core_clk`` reaches 11,432 registers and 12 memories. Every register group
 with an enable and every memory is clocked through its own ICG behind the
 ``clock_gate`` wrapper, 112 gates in all, and 7,864 of the registers (69%)
-sit behind one. The tree is built in six steps.
+sit behind one. The tree is built in these steps.
 
 #. ``flow/cts/pre_cts.tcl`` sizes each memory's gate to ``ICGx4_ASAP7_75t_L``
    and places it at the memory's clock pin. A memory gate drives the 25 fF
    clock pin alone, and the tree builder skips a net with one sink, so an
-   ``ICGx1`` took 150 to 190 ps there.
+   ``ICGx1`` took 150 to 190 ps there. Each register gate is placed at the
+   centre of its registers (``CLOCK_GATE_CENTRE``), since the placer puts it
+   near its enable logic, and the builder's tree below it came out lopsided.
 #. The tree builder (``clock_tree_synthesis``) builds the trees from
    ``BUFx12_ASAP7_75t_L`` with clock wires estimated on M5 (19 ohm/um, where
    the platform's default estimate is 51 ohm/um). It puts the gates' clock
@@ -399,26 +420,42 @@ sit behind one. The tree is built in six steps.
    clusters the gates in groups of at most four within 40 um
    (``-macro_clustering_max_diameter 40 -macro_clustering_size 4`` in
    ``CTS_ARGS``); its own default reached 168 um, which gave the gates' tree
-   a single level of two branch nets over half the die each.
+   a single level of two branch nets over half the die each. It inserts no
+   dummy loads (``-dont_use_dummy_load``), because the padding below
+   balances the tree again and the loads would only add capacitance.
 #. ``flow/cts/balance_tree.tcl`` takes the builder's delay buffers out. It
    then splits every clock net of four sinks or more whose sinks spread
    wider than 70 um (half perimeter, ``CLOCK_SPLIT_SPAN``) with
    ``flow/cts/split_clock_nets.tcl``: the sinks are grouped by location into
    groups no wider than that, and each group gets a ``BUFx12_ASAP7_75t_L`` at
    its centre.
-#. The same script routes the design globally once, on trial, and reads
-   each group's mean arrival on those routes. A group is every sink below one
-   gate, or the registers on one leaf buffer. The difference from its mean
-   on the placement estimate is the group's offset
+#. ``flow/cts/gate_trees.tcl`` can build the tree below each register gate
+   again, flat: one leaf level of at most 24 registers within 40 um, each
+   cluster with a ``BUFx12_ASAP7_75t_L`` at its centre, and a middle level
+   only where the gate would drive more than six leaf buffers. It is off
+   (``CLOCK_GATE_TREE_CELL`` unset): in the trials it took the latest group
+   from 399.0 to 371 ps, but in the flow the gates' wider nets left 560
+   global-route overflows on M5 (``runs/r8_release.rst``).
+#. ``balance_tree.tcl`` routes the design globally once, on trial, and reads
+   each group's mean arrival on those routes. A group is every sink below
+   its nearest gate, or the registers on one leaf buffer. The difference from
+   its mean on the placement estimate is the group's offset
    (``CLOCK_BALANCE_TRIAL_ROUTE``). The trial routes are then dropped.
 #. It pads each early group: it measures each group's mean arrival at the
    slow corner on placement parasitics plus the group's offset, and takes a
    target for each clock: the 99th percentile of the group means, or the
-   latest group on a clock of fewer than 21 groups. Every group more than
-   6 ps early gets a chain of ``BUFx4_ASAP7_75t_L`` ahead of its gate or leaf
-   buffer, one buffer for each 28 ps, rounded. The buffers are legalized and
-   the groups measured again until none is early. Groups later than the
-   target are left alone, so the insertion delay does not grow.
+   latest group on a clock of fewer than 21 groups. A memory gate's target is
+   the mean arrival of the registers that read and write its memory. Every
+   group more than 6 ps early gets a chain of ``BUFx4_ASAP7_75t_L``, one
+   buffer for each 28 ps, rounded: ahead of the leaf buffer for free
+   registers, and behind the gate for a gated group, where the pads stop with
+   the gate. With the flat gates' trees the last pad behind a gate drives
+   the gate's whole net, so it is a ``BUFx12_ASAP7_75t_L``. The buffers are
+   legalized and the groups measured again until none is early. Groups later
+   than the target are left alone, so the insertion delay does not grow. The script stops with an error if
+   any pad stands ahead of a gate.
+#. ``flow/cts/scan_restitch.tcl`` stitches the nine ``core_clk`` scan chains
+   again in the order of the built tree (see Scan chains).
 #. ``flow/cts/post_cts.tcl`` reads the SDC again, so that port budgets count
    from the mean clock arrival, and repairs setup and hold at the slow and
    fast corners.

@@ -434,7 +434,7 @@ Scan
 
 Every register is a scan flip-flop except the first stage of each reset
 synchronizer and clock-domain synchronizer. Flip-flops have no asynchronous
-reset. Ten chains are stitched by placement: chains 0 to 8 on ``core_clk``,
+reset. Ten chains are stitched in clock-tree order: chains 0 to 8 on ``core_clk``,
 balanced, and chain 9 on ``apb_clk``. No chain crosses a clock domain or ends
 on a synchronizer stage. In scan mode each reset synchronizer's output is taken
 from its reset pin, and each clock gate's test enable is ``scan_en``.

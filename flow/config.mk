@@ -54,8 +54,11 @@ export CORE_MARGIN       = 2
 #   pdn.tcl           2_4 grid
 #   scan_stitch.tcl   3_3 global placement, after it: chains ordered by location
 #   max_fanout.tcl    3_4 placement repair, before it (and again after the tree and at global route)
-#   pre_cts.tcl       4_1 clock tree, before it: memory clock gates
+#   pre_cts.tcl       4_1 clock tree, before it: memory clock gates, register gates centred
 #   post_cts.tcl      4_1 clock tree, after it: splitting, balancing and repair
+#   gate_trees.tcl    4_1 clock tree, in balance_tree.tcl: flat trees below the gates (off)
+#   scan_restitch.tcl 4_1 clock tree, in post_cts.tcl after the balance: core_clk chains
+#                     in clock-tree order (SCAN_RESTITCH)
 #   layer_adjust.tcl  5_1 global route, before it (and the tree's trial route): layer capacities
 #   post_grt.tcl      5_1 global route, after it: repair on routed lengths
 PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
@@ -68,6 +71,8 @@ PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/cts/post_cts.tcl \
             $(PCR_ROOT)/flow/cts/balance_tree.tcl \
             $(PCR_ROOT)/flow/cts/split_clock_nets.tcl \
+            $(PCR_ROOT)/flow/cts/gate_trees.tcl \
+            $(PCR_ROOT)/flow/cts/scan_restitch.tcl \
             $(PCR_ROOT)/flow/route/layer_adjust.tcl \
             $(PCR_ROOT)/flow/route/post_grt.tcl
 export FOOTPRINT_TCL         = $(PCR_ROOT)/flow/floorplan/floorplan.tcl
@@ -97,15 +102,29 @@ export PCR_SDC_FILE            = $(SDC_FILE)
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 # The tree builder's own clustering of the clock gates reached 168 um, which
 # left top-tree branches of 14 to 17 gate clusters over half the die; 40 um
-# clusters of four give the top tree another level. CTS_ARGS replaces the
-# flow's flags, so they are repeated here.
+# clusters of four give the top tree another level. Its dummy loads balance
+# only its own tree, which the padding balances again, so they are left out.
+# CTS_ARGS replaces the flow's flags, so they are repeated here.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
-                                 -buf_list $(CTS_BUF_LIST) \
+                                 -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load \
                                  -macro_clustering_max_diameter 40 -macro_clustering_size 4
 # Clock nets whose sinks spread wider than this (um, half perimeter) are split
 # into groups, each with its own buffer (split_clock_nets.tcl)
 export CLOCK_SPLIT_CELL        = BUFx12_ASAP7_75t_L
 export CLOCK_SPLIT_SPAN        = 70
+# Each register gate is placed at the centre of its registers before the
+# tree (pre_cts.tcl)
+export CLOCK_GATE_CENTRE       = 1
+# gate_trees.tcl builds the tree below each register gate again, flat, when
+# CLOCK_GATE_TREE_CELL is set: leaf clusters of CLOCK_GATE_TREE_SIZE registers
+# within CLOCK_GATE_TREE_SPAN (um, half perimeter), a middle level above
+# CLOCK_GATE_TREE_FANOUT leaves, the gate sized to CLOCK_GATE_TREE_GATE. It is
+# off, because on d8 the gates' wider nets left 560 global-route overflows on
+# M5 (runs/r8_release.rst).
+export CLOCK_GATE_TREE_GATE    = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_TREE_SIZE    = 24
+export CLOCK_GATE_TREE_SPAN    = 40
+export CLOCK_GATE_TREE_FANOUT  = 6
 # A sink that stands this much nearer (um) to a sibling of its buffer moves to it
 export CLOCK_REHOME_GAIN       = 10
 export CLOCK_PAD_CELL          = BUFx4_ASAP7_75t_L
@@ -115,6 +134,12 @@ export CLOCK_BALANCE_QUANTILE  = 0.99
 # route (balance_tree.tcl)
 export CLOCK_BALANCE_TRIAL_ROUTE = 1
 export CLOCK_BALANCE_TOLERANCE = 6
+# Stitch the core_clk chains again after the balance, in the order of the
+# tree, so that chain neighbours share their clock path and shift hold needs
+# few buffers (scan_restitch.tcl). A scan port wire longer than
+# SCAN_WIRE_REACH (um) gets repeaters.
+export SCAN_RESTITCH           = 1
+export SCAN_WIRE_REACH         = 80
 
 # Global route: the stock repair is off, and post_grt.tcl repairs slew,
 # setup and hold on global-route parasitics instead, stopping when the tree

@@ -41,7 +41,7 @@ vars = { SCAN_CASE = "1" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the ten chains stitched by placement after synthesis"
+reason = "scan flops are swapped in after synthesis, and the ten chains are stitched by placement and again in clock-tree order after the tree"
 
 # Resets
 [[crossing]]

@@ -3,6 +3,11 @@
 # Split widely spread nets and pad the early groups of sinks
 source [file join [file dirname $::env(POST_CTS_TCL)] balance_tree.tcl]
 
+# Stitch the core_clk chains again in clock-tree order
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source [file join [file dirname $::env(POST_CTS_TCL)] scan_restitch.tcl]
+}
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PCR_SDC_FILE)

@@ -34,6 +34,42 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $moved memory clock gates sized to [$macro_gate_master getName] and moved to their clock pins"
 
-# Legalize the moved gates beside their memories
+# Place each register gate at the centre of its registers (CLOCK_GATE_CENTRE)
+# The placer puts a gate near its enable logic, which left the normalizer's
+# product gate 77 um from its farthest register, so the builder's tree below
+# it came out lopsided and deep.
+set centred 0
+foreach inst [expr {[info exists ::env(CLOCK_GATE_CENTRE)] && $::env(CLOCK_GATE_CENTRE) ? [$block getInsts] : {}}] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getInst] isBlock]} {
+      set macro 1
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$macro || [llength $xs] == 0} {
+    continue
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  incr centred
+}
+puts "pre_cts: $centred register clock gates moved to the centre of their registers"
+
+# Legalize the moved gates
 detailed_placement
 check_placement -verbose
