@@ -594,8 +594,10 @@ def table(headers, rows):
 def render(result):
     run = result["run"]
     cells = result["cells"]
-    title = f"Power and area baseline of {run}"
-    text = [title, "=" * len(title), ""]
+    title = f"Cells, power and clock of {run}"
+    text = [title, "=" * len(title), "",
+            f"Written by ``flow/report/cell_table.py`` (``make cell-table TABLE_RUN={run}``) from the run's "
+            "databases and sign-off output.\n"]
 
     # Cells by class
     text.append("Cells of the final database (``6_final.odb``) by class, with their area and sign-off power.\n")
@@ -671,10 +673,9 @@ def render(result):
     text.append(table(["group", "here (mW)", "sign-off (mW)", "difference (mW)"], rows))
     added = " and ".join(f"{mw:g} mW on each ``{master}``" for master, mw in power["macro_mw_added"].items())
     text.append("The total is the sum over every instance of the sign-off power table (``power/instances.tsv``), "
-                f"with {added}, as sign-off adds them. The groups follow sign-off's own rule, read from its list "
-                "of clocked cells (``power/clocks.log``). A cell with a clock on one of its outputs is in the "
-                "clock network, the other cells that ``all_registers`` returns are registers, the macros are "
-                "memories, and the rest is logic.")
+                f"with {added}, as sign-off adds them. The clock network and the registers are the cells that "
+                "sign-off's own output lists under those groups (``power/clocks.log``), the macros are memories, "
+                "and the rest is logic.")
     only_signoff = power["clock_group_only_signoff"]
     only_here = power["clock_classes_only_here"]
     if only_signoff == 0 and only_here == 0:
