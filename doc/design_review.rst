@@ -292,8 +292,8 @@ ran, and rows C6 and C13 cover both versions.
        pad at 28 ps: its insertion fell to 322.1 to 369.0 ps, but its spread
        on placement parasitics was 46.9 ps against r3's 31.1 ps. r5 keeps
        that rounding; routed, its ``core_clk`` arrivals run from 312.6 to
-       373.7 ps (r6: 317.6 to 385.6 ps; r7: 334.6 to 405.6 ps), so
-       check-db still misses the insertion target. Open.
+       373.7 ps (r6: 317.6 to 385.6 ps; r7: 334.6 to 405.6 ps; r8: 327.8
+       to 402.7 ps), so check-db still misses the insertion target. Open.
    * - C3
      - The pads are sized on placement parasitics, which do not hold after
        routing. On r2's final database the mean arrival of the register gates'
@@ -329,7 +329,9 @@ ran, and rows C6 and C13 cover both versions.
        but the write gate's registers in the normalizer came last at up to
        405.6 ps, and the sinks spread 71.1 ps (49.1 ps from the 1st to the
        99th percentile). Port-register skew 24.3 ps, clock-pin slew at TT
-       33.5 ps (r6: 59.0 ps). Open.
+       33.5 ps (r6: 59.0 ps). r8, with the pads behind the gates: 74.8 ps
+       (42.5 ps from the 1st to the 99th percentile), port-register skew
+       14.7 ps, clock-pin slew at TT 40.0 ps (``runs/r8_release.rst``). Open.
    * - C4
      - Padding moves a group's mean, never the spread below its gate.
        ``u_norm/u_product.u_gate.u_icg`` clocks 318 registers over 73 x 85 um,
@@ -342,7 +344,13 @@ ran, and rows C6 and C13 cover both versions.
      - Clone a gate that serves far-apart clusters, one copy per cluster placed
        at it, and let the builder build each subtree.
      - Open. The spread of each gate's group on the final SPEF, and the
-       sign-off clocks check (slew).
+       sign-off clocks check (slew). Each register gate is now placed at the
+       centre of its registers before the tree (``CLOCK_GATE_CENTRE``). A
+       flat tree below every register gate (``flow/cts/gate_trees.tcl``) took
+       the latest group from 399.0 to 371 ps in the tree trials, but in the
+       flow (d8) global routing ended with 560 overflows on M5 among the
+       gates' nets, so it is off (``runs/r8_release.rst``). Gates were not
+       cloned.
    * - C5
      - On r3's tree, with placement parasitics at TT, 34 clock-tree pins exceed
        60 ps. The two first-level buffers of the gates' tree
@@ -403,8 +411,11 @@ ran, and rows C6 and C13 cover both versions.
      - Stitch each chain in clock-tree order, with the registers of one gate or
        leaf buffer next to each other. Neighbours then share their path down to
        the gate, and the OCV term covers only the last stages.
-     - Open. Hold buffers counted by endpoint type after the tree, and sign-off
-       hold in ``shift``.
+     - Fixed after r7: ``flow/cts/scan_restitch.tcl`` stitches chains 0 to 8
+       again in the tree's order. Hold buffers ending at ``SI`` after the tree
+       fell from 5,511 (r7) to 120 (r8), and in the final database from 5,934
+       to 145 (``make cell-table``). Sign-off hold in ``shift``: r8 +18.2 ps at
+       SS and +6.1 ps at FF.
    * - C8
      - Sizing the memory gates to ICGx4 took the memories off an early branch,
        but the padding then put them late. 10 of 12 memory gates got one to
@@ -417,8 +428,10 @@ ran, and rows C6 and C13 cover both versions.
      - minor
      - Pad a memory gate only up to the mean of the registers that read and
        write its memory, not to the 97th percentile.
-     - Open. Hold buffers at macro pins counted after the tree, and sign-off
-       hold.
+     - Fixed after r7: a memory gate is padded up to the mean arrival of the
+       registers in the fan-in of its memory's inputs and the fan-out of its
+       outputs. Hold buffers ending at macro inputs after the tree went from
+       243 (r7) to 213 (r8). Sign-off hold: r8 +6.1 ps at FF.
    * - C9
      - The 952 pads draw 2.71 mW at TT with the clocks toggling every cycle.
        That is 2.9% of the 92 mW that the IR estimate uses, and a quarter of
@@ -429,7 +442,11 @@ ran, and rows C6 and C13 cover both versions.
      - Put a gated group's pads on the gate's output, ahead of its subtree,
        where they have the same effect on arrival but stop with the gate. Count
        the tree in the IR estimate.
-     - Open. An IR estimate after the tree, and sign-off ``power`` and ``ir``.
+     - Fixed after r7 for the pads: a gated group's pads stand behind its gate,
+       and ``balance_tree.tcl`` stops if any pad stands ahead of one (r7: 177).
+       r8 has 951 pads (r7: 1,110), none ahead of a gate, and its clock network
+       takes 11.23 mW at the sign-off workload (r7: 12.79 mW). The IR estimate
+       after the tree is still open.
    * - C10
      - The two-cut stacks raise the drop. With r2's placement the worst drop is
        10.68 and 10.05 mV with the old grid, 10.68 and 10.13 mV with only the

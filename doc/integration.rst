@@ -70,20 +70,20 @@ The chip grid's own drop down to those ends adds to it and must fit the top's
 share of the chip budget.
 
 ======================================  ============================================
-Figure (runs r3 and r7)                 Value
+Figure (runs r3 and r8)                 Value
 ======================================  ============================================
 Power at placement (TT, 0.7 V, every    91.96 mW, 131.4 mA a rail
 net at activity 0.1, no clock tree)
 Worst static drop at placement          VDD 1.65%, VSS 1.75%
-Power of the routed block (r7           102.1 mW, of which the memories take
-sign-off, workload at 900 ps)           55.6 mW and the clock 12.8 mW
-Worst static drop of the routed block   11.04 mV, 1.58% of 0.7 V
-(r7 sign-off, fed at every strap end)
+Power of the routed block (r8           100.3 mW, of which the memories take
+sign-off, workload at 900 ps)           55.6 mW and the clock 11.2 mW
+Worst static drop of the routed block   10.51 mV, 1.50% of 0.7 V
+(r8 sign-off, fed at every strap end)
 ======================================  ============================================
 
-The block's drop thus takes 1.58 of the 2 points, and the chip grid down to
-the strap ends may take at most 0.42 points (2.9 mV) wherever a block is
-placed. The placement figures are r3's; r7's placement adds 1,037 fanout
+The block's drop thus takes 1.50 of the 2 points, and the chip grid down to
+the strap ends may take at most 0.50 points (3.5 mV) wherever a block is
+placed. The placement figures are r3's; r8's placement adds 1,037 fanout
 buffers to r3's, and its placed IR estimate was not run. The
 figures of the memories are estimates, since the kit gives them typical
 timing and power only.
@@ -120,17 +120,17 @@ inside the block, and the block's SDC bounds them by one core period with the
 clock latency ignored and no hold check. Each clock has its own tree inside
 the block. The top must balance its clock at the block's port against the
 block's mean insertion delay below, which sign-off measured on the routed
-block (run r7); the port budgets of the next section count from it.
+block (run r8); the port budgets of the next section count from it.
 
 =============  ===========  ===========  ===========  ==============
 Clock          SS           TT           FF           Spread at SS
 =============  ===========  ===========  ===========  ==============
-``core_clk``   348.8 ps     260.9 ps     210.9 ps     69.6 ps
-``apb_clk``    176.4 ps     129.4 ps     102.2 ps     -
+``core_clk``   340.9 ps     255.0 ps     206.3 ps     73.3 ps
+``apb_clk``    162.4 ps     119.3 ps     94.5 ps      -
 =============  ===========  ===========  ===========  ==============
 
 The ``core_clk`` spread misses the block's 50 ps target, but the registers
-on port paths arrive within 24.3 ps of the mean at SS, inside sign-off's
+on port paths arrive within 14.7 ps of the mean at SS, inside sign-off's
 45 ps, so the port budgets below hold against the mean. The
 figures of paths through the memories are estimates (typical-only views).
 
@@ -295,6 +295,29 @@ time the top flat with the netlist and the SPEF. The memories have typical
 Liberty only, so every arc through a macro is an estimate at SS and FF. The
 models have no power pins, and there is no model of mode ``shift``.
 
+The ``core_clk`` arcs of r8's models span these values (ps, at the smallest
+load of each delay table):
+
+===============================  ================  ================  ================
+Arc from ``clk``                 SS                TT                FF
+===============================  ================  ================  ================
+Clock to output, ``rpt_``,       417.8 to 470.8    316.4 to 348.8    257.1 to 280.3
+``wgt_`` ports
+Clock to output, ``scan_out``    486.4 to 722.6    362.7 to 549.2    291.1 to 447.8
+Setup, inputs (``rst_n``         -271.6 to 8.7     -205.7 to -18.7   -167.0 to -31.2
+lowest)
+Hold, ``rpt_`` and ``wgt_``      171.7 to 212.8    145.7 to 172.8    128.3 to 152.7
+inputs
+Setup, hold at ``scan_in``       -228.4 to -71.7,  -174.2 to -51.2,  -142.9 to -40.7,
+                                 109.7 to 269.6    84.9 to 203.7     68.6 to 167.8
+===============================  ================  ================  ================
+
+Against r7's models, the slowest functional output (``wgt_tvalid``) is
+33.7 ps earlier at SS. The scan arcs spread wider, because the chains are now
+stitched in clock-tree order and begin and end wherever their part of the
+tree lies, with repeated wires of up to 320 um to the south-edge scan pins:
+``scan_out[8]`` has 722.6 ps at SS against r7's slowest 612.0 ps.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -350,21 +373,21 @@ differs from ``build/platform/asap7_7m/``, the platform that the flow used.
 Figures of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` on r7's final database, inside r7's ``make signoff`` from a
-clean checkout of commit 0c28c26 (one session a step, four threads, while
-other jobs shared the machine):
+``make views`` on r8's final database, inside r8's ``make signoff`` from a
+clean checkout of commit 0b6ff6b (one session a step, four threads, while
+another sign-off run shared the machine):
 
 =============================================================  ============================================
-Figure                                                          r7
+Figure                                                          r8
 =============================================================  ============================================
-Run time of ``make views`` (steps one after another)            13 minutes
-Reference register of ``core_clk``, arrival at SS (func)        ``u_out/zero_flags_q[1][26]``, 331.8 to
-                                                                376.8 ps; each SDC's header gives its
-                                                                own corner and register
-Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/cfg_send_n4_q[0]``, 165.4 to
-                                                                190.9 ps
+Run time of ``make views`` (steps one after another)            12 minutes
+Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_bitmap[0].bitmap_q[33]``,
+                                                                322.3 to 370.3 ps; each SDC's header gives
+                                                                its own corner and register
+Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/stat_copy_q[33]``, 148.7 to
+                                                                177.7 ps
 Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every constrained port (376 setup
-                                                                and 374 hold in func, 220 and 218 in shift)
+                                                                and 374 hold in func, 216 and 214 in shift)
 LEF check                                                       1,256 reserved tracks open, 2,512 other
                                                                 tracks covered, no GDS M7 shape outside
 =============================================================  ============================================

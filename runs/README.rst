@@ -30,6 +30,16 @@ d7    411041a working        sign-off        +10.7      0           +6.7 (FF)   
       placement
 r7    0c28c26, clean         sign-off        +9.7       0           +7.7 (FF)     0         0 markers,   15,359 um2
       checkout (1.1)                                                                        deck 0
+d8    working tree on        global route    -          -           -             560       -            -
+      c22c06d, r7's          (failed)
+      placement
+d8a   working tree on        global route    +9.2       0           +10.0         0         -            -
+      c22c06d, r7's
+      placement
+d8b   0b6ff6b's flow, r7's   sign-off        +22.4      0           +6.0 (FF)     0         0 markers    -
+      placement              timing only
+r8    0b6ff6b, clean         sign-off        +20.9      0           +6.1 (FF)     0         0 markers,   14,839 um2
+      checkout (1.2)                                                                        deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 ======  ===========================  ============================================
@@ -86,12 +96,25 @@ r7      0c28c26, clean checkout      release 1.1: SIGNOFF PASS in both modes;
                                      detailed routing does not repeat d7's from
                                      the same global route
                                      (``r7_release.rst``)
+b7,     trees on r7's placement,     restitched chains cut the hold buffers at
+t1-t12  outside the flow             ``SI`` by 98%; a trunk, gates moved up
+                                     the tree and rebuilt upper levels make the
+                                     tree later; flat gates' trees take 28 ps
+                                     off the latest group (``r8_release.rst``)
+d8,     r7's placement through       the flat gates' trees overflow M5 at global
+d8a,    global route; d8b on to      route; without them the route is clean,
+d8b     the final stage              and d8b's timing preview passes
+                                     (``r8_release.rst``)
+r8      0b6ff6b, clean checkout      release 1.2: SIGNOFF PASS in both modes;
+                                     6,881 fewer cells, 1.8 mW less power, no
+                                     pad ahead of a gate (``r8_release.rst``)
 ======  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
 ``signoff run --record`` wrote them; the ``record`` check holds later runs to
 it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
-placement-png`` (``placement.png``) and ``make clock-png``
-(``clock_arrivals.png``), each from the run that the record names:
-``layout.png``, ``placement.png`` and ``clock_arrivals.png`` are r7's, and
-``signoff.csv`` is r7's.
+placement-png`` (``placement.png``), ``make clock-png``
+(``clock_arrivals.png``) and ``make clock-tree-png`` (``clock_tree.png``),
+each from the run that the record names. ``make cell-table`` writes the
+``*_cell_table.rst`` files. The pictures, ``r8_cell_table.rst`` and
+``signoff.csv`` are r8's, and ``r7_cell_table.rst`` is r7's.

@@ -1,16 +1,16 @@
 name,figure,value
 pcr_engine,bench_report_cycles,9120
 pcr_engine,bench_sustained_pct,95.5
-pcr_engine,cell_area_um2,15359.4
+pcr_engine,cell_area_um2,14838.9
 pcr_engine,core_area_um2,40645.4
 pcr_engine,die_area_um2,41540.8
 pcr_engine,excepted_endpoints,342
 pcr_engine,exceptions,9
-pcr_engine,hold_slack_ns,0.007667
+pcr_engine,hold_slack_ns,0.006075
 pcr_engine,max_delays_ns,0.9
 pcr_engine,period_ns,0.9
-pcr_engine,power_mw,102.08
-pcr_engine,setup_slack_ns,0.009713
+pcr_engine,power_mw,100.315
+pcr_engine,setup_slack_ns,0.020889
 pcr_engine,synth_cells,104517
 pcr_engine,timed_endpoints,48606
-pcr_engine,wire_length_um,591248
+pcr_engine,wire_length_um,595887
