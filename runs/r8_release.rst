@@ -115,9 +115,11 @@ would drive more than six leaf buffers, took the latest group from 399.0 to
 371 ps after the tree. Larger clusters and a stronger gate (t6 to t9) gave
 wide gate nets whose global routes strayed, and the spread after global route
 grew to 90 to 124 ps. ``ICGx8DC`` also has 5.7 fF on its clock pin against
-2.1 fF for ``ICGx4``, which slowed the gates' leaf nets. t11 shows that
-padding behind the builder's own trees, without the flat trees, spread the
-groups to 94.9 ps after global route.
+2.1 fF for ``ICGx4``, which slowed the gates' leaf nets. t11 padded behind
+the builder's own trees, without the flat trees, and its groups spread
+94.9 ps on the trial's global route. r8 has t11's settings plus the flow's
+rehoming, and reads 74.8 ps on extracted parasitics, so the trial route's
+estimate is not the routed result.
 
 Removing the register tree's root buffer (t3, t4, t10) made the free
 registers 38 ps earlier, but the late gated groups set the padding target,
