@@ -3,7 +3,8 @@ r8: clock tree and scan chains after release 1.1, release 1.2
 
 This record covers the work after release 1.1 (r7). The work takes power and
 area out of the clock tree and the hold repair, and it keeps every margin. It
-covers the tree trials, the development run d8 and the release run r8.
+covers the tree trials, the development runs d8, d8a and d8b, and the release
+run r8.
 
 Baseline
 --------
@@ -30,7 +31,7 @@ tree, in the tree's depth-first order. The doc/floorplan.rst section Scan
 chains gives the rule.
 
 The restitch was first measured on trial b7, a tree built with the flow's
-scripts on r7's placement. The same hold repair as in ``post_cts.tcl`` was run
+scripts on r7's placement (without the rehoming step, as in every trial). The same hold repair as in ``post_cts.tcl`` was run
 on that tree twice with ``flow/report/hold_buffers.tcl``: once with the
 placement order and once after the restitch.
 
@@ -47,7 +48,8 @@ Worst hold in ``shift``, SS and FF          28.4, 10.0    30.6, 10.0
 ``core_clk`` scan wire (Manhattan)          25,421 um     34,149 um
 ==========================================  ============  ============
 
-The hold buffers at ``D`` and memory inputs rose by 369. Before, the buffers
+The hold buffers that end elsewhere, mostly at ``D`` and memory inputs,
+rose by 369. Before, the buffers
 ahead of an ``SI`` pin had also served a ``D`` or memory path behind the same
 net. This was not checked path by path. The chains now start and end wherever
 their part of the tree lies, so the port wires reach 320 um. They get
@@ -75,11 +77,12 @@ t1     register gates placed at their registers'        325.8 to 368.9,  not rou
        round while later than the latest free group
 t2     t1 and a trunk: a ``BUFx24`` at the ``clk`` pin  372.7 to 425.2,  stopped          899
        driving a ``BUFx24`` tap at the sinks' centre    52.5
-t3     t1 and a buffer driving a single buffer          306.8 to 415.2,  353.6 to 437.2,  1,510
-       removed (the builder's register-tree root)       108.4            83.6
-t4     gates' trees rebuilt flat (24 registers in       309.9 to 371.1,  349.3 to 407.1,  1,224
-       40 um per leaf, a middle level above six         61.2             57.8
-       leaves, ``ICGx4``), with t3's removal
+t3     t1 without dummy loads, and a buffer driving a   306.8 to 415.2,  353.6 to 437.2,  1,510
+       single buffer removed (the register-tree root)   108.4            83.6
+t4     t3 without the moves up the tree, and the        309.9 to 371.1,  349.3 to 407.1,  1,224
+       gates' trees rebuilt flat (24 registers in       61.2             57.8
+       40 um per leaf, a middle level above six
+       leaves, ``ICGx4``)
 t5     t4 and everything above the leaf clusters        329.3 to 388.2,  340.7 to 405.1,  1,154
        built again by location, fanout six              58.9             64.4
 t6     t4 with ``ICGx8DC`` gates, 32 registers in       276.9 to 365.4,  313.5 to 405.1,  1,100
@@ -105,16 +108,16 @@ Moving a late gate up the gates' tree (t1, t3) put its clock input on a net
 whose driver stood far away. The trial route then read those nets up to
 120 ps later than the placement estimate, so the padding overshot. Rebuilding
 every level above the leaf clusters by location (t5) gave top-level nets of
-110 to 210 um with six loads each, at 46 to 77 ps a stage, which was slower
-than the builder's binary tree.
+110 to 210 um with up to six loads each, at 46 to 77 ps a stage, which was
+slower than the builder's binary tree.
 
 The gain came from below the gates. The builder had put four or five buffers
 below a large gate (129 ps between the gate and the leaf on r7's write gate).
 A flat tree of one leaf level, with a middle level only where the gate
 would drive more than six leaf buffers, took the latest group from 399.0 to
-371 ps after the tree. Larger clusters and a stronger gate (t6 to t9) gave
+371 ps after the tree. Larger clusters with ``ICGx8DC`` gates (t6 to t8) gave
 wide gate nets whose global routes strayed, and the spread after global route
-grew to 90 to 124 ps. ``ICGx8DC`` also has 5.7 fF on its clock pin against
+grew to 90 to 96 ps, and 124 ps with the stronger gate alone (t9). ``ICGx8DC`` also has 5.7 fF on its clock pin against
 2.1 fF for ``ICGx4``, which slowed the gates' leaf nets. t11 padded behind
 the builder's own trees, without the flat trees, and its groups spread
 94.9 ps on the trial's global route. r8 has t11's settings plus the flow's
@@ -150,9 +153,10 @@ d8b    d8a with the gates centred and no dummy loads   0 overflows, 951 pads;
 In d8 the report of the fifth congestion iteration put the gates' own nets
 (``u_norm/g_delay[5].u_delay.gclk``, the snapshot gates of beams 4 and 7)
 first among the clock nets in overflowing cells, between the output memories
-and the normalizer. Those nets now ran from the gate, or its last pad, to up
-to six leaf buffers over 40 to 80 um, where the builder's tree had one or two
-buffers beside the gate. The flat trees are therefore off
+and the normalizer. By construction those nets ran from the gate, or its last
+pad, to as many as six leaf or middle buffers spread over up to 80 um, where
+the builder's tree had one or two buffers beside the gate. The nets' routes
+were not measured one by one. The flat trees are therefore off
 (``CLOCK_GATE_TREE_CELL`` unset), and ``flow/cts/gate_trees.tcl`` stays for
 a later change that also gives those nets room.
 
