@@ -178,7 +178,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in views check-scan check-xprop check-layers check-vt check-db check-bench-figures; do \
+	for check in views check-scan check-xprop check-layers check-vt check-db check-spares check-bench-figures; do \
 	  $(MAKE) --no-print-directory $$check BENCH_LOG_DIR=$(SIGNOFF_OUT)/bench || { echo "signoff: $$check FAILED" >&2; status=1; }; \
 	done; \
 	exit $$status

@@ -53,6 +53,7 @@ export CORE_MARGIN       = 2
 #   scan_replace.tcl  2_2 macro placement, after it: scan flops, before the grid
 #   pdn.tcl           2_4 grid
 #   scan_stitch.tcl   3_3 global placement, after it: chains ordered by location
+#   spare_cells.tcl   3_4 placement repair, before it: spare clusters (pre_resize.tcl)
 #   max_fanout.tcl    3_4 placement repair, before it (and again after the tree and at global route)
 #   pre_cts.tcl       4_1 clock tree, before it: memory clock gates, register gates centred
 #   post_cts.tcl      4_1 clock tree, after it: splitting, balancing and repair
@@ -66,6 +67,8 @@ PCR_HOOKS = $(PCR_ROOT)/flow/floorplan/floorplan.tcl \
             $(PCR_ROOT)/flow/scan/scan_replace.tcl \
             $(PCR_ROOT)/flow/floorplan/pdn.tcl \
             $(PCR_ROOT)/flow/scan/scan_stitch.tcl \
+            $(PCR_ROOT)/flow/place/pre_resize.tcl \
+            $(PCR_ROOT)/flow/place/spare_cells.tcl \
             $(PCR_ROOT)/flow/place/max_fanout.tcl \
             $(PCR_ROOT)/flow/cts/pre_cts.tcl \
             $(PCR_ROOT)/flow/cts/post_cts.tcl \
@@ -88,10 +91,22 @@ export MACRO_ROWS_HALO_Y = 2.16
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Spare cells, inserted after global placement (doc/floorplan.rst, Spare
+# cells): one of each master per cluster, clusters on a triangular grid of
+# SPARE_PITCH um, and one more cluster at any logic cell further than
+# SPARE_RADIUS um from a cluster centre
+export SPARE_CELLS_TCL = $(PCR_ROOT)/flow/place/spare_cells.tcl
+export SPARE_CELLS     = INVx1 INVx3 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 \
+                         AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO22x1 BUFx2 BUFx4 BUFx8
+export SPARE_SUFFIX    = _ASAP7_75t_L
+export SPARE_PITCH     = 26
+export SPARE_RADIUS    = 16
+export SPARE_REACH     = 20
+
 # Design repair keeps nets to this many loads (max_fanout.tcl gives the reason)
 export MAX_FANOUT     = 32
-export PRE_RESIZE_TCL = $(PCR_ROOT)/flow/place/max_fanout.tcl
-export PCR_FANOUT_TCL = $(PRE_RESIZE_TCL)
+export PRE_RESIZE_TCL = $(PCR_ROOT)/flow/place/pre_resize.tcl
+export PCR_FANOUT_TCL = $(PCR_ROOT)/flow/place/max_fanout.tcl
 
 # Clock tree: memory gates sized and placed first, early groups padded after,
 # then timing repaired on the built tree (doc/floorplan.rst, Clock tree)

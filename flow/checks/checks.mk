@@ -24,7 +24,7 @@ CHECKS_OPENROAD = openroad -exit -no_init -threads 4
 CHECKS_LIBS = $$($(MAKE) --no-print-directory -s -C $(CHECKS_FLOW_HOME) \
                 DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
 
-.PHONY: check-scan check-xprop check-layers check-vt check-db check-bench-figures check-selftest
+.PHONY: check-scan check-xprop check-layers check-vt check-db check-spares check-bench-figures check-selftest
 
 check-scan: $(filter build/checks/netlist/%,$(NETLIST))
 	python3 $(CHECKS_DIR)/check_scan.py $(NETLIST) $(CHECKS_BUILD)/scan
@@ -43,6 +43,17 @@ check-db:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECKS_ROOT)/flow/constraints/pcr_engine.sdc \
 	CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$(CHECKS_LIBS)" \
 	$(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl
+
+# Spare types and reach, as the flow sets them
+flow_setting = $$($(MAKE) --no-print-directory -s -C $(CHECKS_FLOW_HOME) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk \
+                 print-$(1) | sed -n 's/^$(1): //p')
+CHECKS_SPARES = SPARE_CELLS="$(call flow_setting,SPARE_CELLS)" SPARE_SUFFIX="$(call flow_setting,SPARE_SUFFIX)" \
+                SPARE_REACH="$(call flow_setting,SPARE_REACH)"
+CHECK_SPARES_USED ?= none
+
+check-spares:
+	env $(CHECKS_SPARES) CHECK_SPARES_USED=$(CHECK_SPARES_USED) CHECK_ODB=$(CHECK_ODB) \
+	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_spares.tcl
 
 check-bench-figures:
 	python3 $(CHECKS_DIR)/check_bench_figures.py $(BENCH_LOG_DIR)
@@ -105,6 +116,7 @@ check-selftest:
 	$(call check_case,db_skew_target,CHECK_SKEW_LIMIT=0 CHECK_ODB=$(CHECKS_SELF)/db_tree.odb CHECK_SDC=$(CHECKS_ROOT)/flow/constraints/pcr_engine.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,clock tree targets missed) \
 	$(call check_case,db_no_tree,CHECK_ODB=$(CHECKS_SELF)/db_placed.odb CHECK_SDC=$(CHECKS_ROOT)/flow/constraints/pcr_engine.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,2 clocks without a built tree) \
 	$(call check_case,db_missing_sdc,CHECK_ODB=$(CHECKS_SELF)/db_tree.odb CHECK_SDC=$(CHECKS_SELF)/absent.sdc CHECK_SETRC=$(CHECKS_PLATFORM)/setRC.tcl CHECK_LIBS="$$libs" $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_db.tcl,absent.sdc is missing) \
+	$(call check_case,spares_none,env $(CHECKS_SPARES) CHECK_ODB=$(CHECKS_SELF)/db_tree.odb $(CHECKS_OPENROAD) $(CHECKS_DIR)/check_spares.tcl,no free spare of type) \
 	$(call check_case,bench_good,python3 $(CHECKS_DIR)/check_bench_figures.py $(CHECKS_SELF)/bench_good,pass) \
 	$(call check_case,bench_missing_figure,python3 $(CHECKS_DIR)/check_bench_figures.py $(CHECKS_SELF)/bench_missing,no FIGURE sustained_pct line) \
 	if [ $$status -ne 0 ]; then echo "check-selftest: FAILED, a check did not give the result its case needs" >&2; exit 1; fi; \
