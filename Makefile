@@ -28,7 +28,7 @@ RESULTS = $(ROOT)/build/flow/results/asap7/pcr_engine/$(FLOW_VARIANT)
 REPORTS = $(ROOT)/build/flow/reports/asap7/pcr_engine/$(FLOW_VARIANT)
 
 .DELETE_ON_ERROR:
-.PHONY: platform synth floorplan global-place place ir-estimate cts grt route eco final signoff ci ci-model ci-signoff \
+.PHONY: platform synth floorplan global-place place ir-estimate cts grt route eco final signoff signoff-base ci ci-model ci-signoff \
         ci-flow ci-early ci-floorplan clean check-hooks
 
 # Stage stamps
@@ -169,16 +169,23 @@ final: eco
 	  --run '$(ORFS) do-klayout_tech do-klayout do-gds-merged' \
 	  --run "cp $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds"
 
-# Full sign-off in both modes, then the hand-off views and the project's own checks;
-# every check runs before the verdict
+# Full sign-off of the base in both modes, then the hand-off views and the
+# project's own checks, then the same for the metal revision; every check runs
+# before the verdict
 SIGNOFF_OUT = $(ROOT)/build/signoff/pcr_engine
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff-base: final
+	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in views check-scan check-xprop check-layers check-vt check-db check-spares check-bench-figures; do \
+	for check in views check-scan check-xprop check-layers check-vt check-db check-spares check-bench-figures mutant-proofs; do \
 	  $(MAKE) --no-print-directory $$check BENCH_LOG_DIR=$(SIGNOFF_OUT)/bench || { echo "signoff: $$check FAILED" >&2; status=1; }; \
 	done; \
 	exit $$status
@@ -197,8 +204,9 @@ ci-flow: global-place
 	if [ $$status -ne 0 ]; then echo "ci-flow: FAILED" >&2; exit 1; fi; \
 	echo "ci-flow: passed"
 
-# CI: the model and its generated files, the bench and mutants, the flow through global placement
-ci: ci-model ci-signoff ci-flow ci-early ci-floorplan
+# CI: the model and its generated files, the bench and mutants, the metal revision's
+# sources, bench and script tests, the flow through global placement
+ci: ci-model ci-signoff ci-eco ci-flow ci-early ci-floorplan
 	@echo "ci: passed"
 
 ci-model:
@@ -222,3 +230,5 @@ clean:
 	rm -rf $(ROOT)/build/flow $(PLATFORM_OUT)
 include flow/report/report.mk
 include flow/views/views.mk
+include flow/metal_eco/metal_eco.mk
+include tests/formal/formal.mk

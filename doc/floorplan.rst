@@ -47,6 +47,7 @@ Flow step              Script                                    What it builds
 2_2 macro placement    ``flow/scan/scan_replace.tcl``            scan flip-flops, before the taps and the grid
 2_3 taps               the platform's tap script                 taps and endcaps
 2_4 grid               ``flow/floorplan/pdn.tcl``                power grid and supply pins
+3_4 placement repair   ``flow/place/spare_cells.tcl``            spare cell clusters, before the repair
 3_9 IR estimate        ``flow/power/ir_estimate.tcl``            static IR estimate on the legalized placement
 =====================  ========================================  ==================================================
 
@@ -395,6 +396,74 @@ flip-flop for more than 20 um starts at a ``BUFx4_ASAP7_75t_L`` beside it, and
 a scan wire longer than 80 um (``SCAN_WIRE_REACH``) gets repeaters, since a
 chain now starts and ends wherever its part of the tree lies. Chain 9
 (``apb_clk``) keeps its first order.
+
+Spare cells
+-----------
+
+The block carries a field of spare gates, so that a late logic change can be
+made on the metal masks alone. ``flow/place/spare_cells.tcl`` inserts them
+after global placement, at the start of placement repair, and detailed
+placement then legalizes them with the rest. Every input of a spare is tied
+to its cluster's ``TIELOx1`` (net ``spare_<n>_tie0``), every output is left
+open, and the cells and tie nets are ``dont_touch``, so that no later repair
+uses, sizes or removes them. ``make check-spares`` checks the final layout.
+
+The types follow the changes that this block can be expected to need late:
+a sign or polarity (inverter, XOR, XNOR), a term added to or taken from an
+enable or a decode (NAND, NOR, AND, OR and the AOI and OAI forms), a changed
+selection, a changed constant, and a net driven again after it was rewired.
+ASAP7 has no 2:1 multiplexer cell, so ``AO22x1`` with a spare inverter on the
+select serves as one. Each cluster holds one cell of each type:
+
+==================  ============  =========================================
+Master              Area (um2)    Function
+==================  ============  =========================================
+``INVx1``           0.044         inverter
+``INVx3``           0.073         inverter, to drive a long new wire
+``NAND2x1``         0.087         NAND
+``NOR2x1``          0.087         NOR
+``AND2x2``          0.087         AND
+``OR2x2``           0.087         OR
+``XOR2x1``          0.175         XOR
+``XNOR2x1``         0.175         XNOR
+``AOI21x1``         0.117         AND-OR-invert
+``OAI21x1``         0.117         OR-AND-invert
+``AOI22x1``         0.146         AND-OR-invert, two pairs
+``OAI22x1``         0.146         OR-AND-invert, two pairs
+``AO22x1``          0.117         multiplexer with a spare inverter
+``BUFx2``           0.073         buffer
+``BUFx4``           0.102         buffer
+``BUFx8``           0.175         buffer
+``TIEHIx1``         0.044         constant 1 (output open)
+``TIELOx1``         0.044         constant 0, and the tie of the cluster
+==================  ============  =========================================
+
+A cluster takes 1.91 um2. Every master is the LVT flavour (``_ASAP7_75t_L``),
+which is what synthesis maps the logic to, so a spare in a patch has the
+delay of the cell it stands for. LVT leaks more than RVT, and the cost is
+given below from sign-off's power.
+
+The cluster centres lie on a triangular grid of 26 um pitch
+(``SPARE_PITCH``), which leaves no point further than 26 / sqrt(3) = 15 um
+from a centre. A centre that falls on a macro moves to the nearest row, and
+any logic cell that is then further than 16 um (``SPARE_RADIUS``) from a
+centre gets a cluster of its own. A cluster spreads over three rows about
+2.5 um wide, and detailed placement moves its cells by a few microns, so the
+stated reach is 20 um (``SPARE_REACH``): every logic cell has a free spare of
+each type within 20 um of its centre on the final layout. On the global
+placement of r8 the script made 72 grid clusters and 8 more beside the
+macros, 1,440 cells and 152.8 um2, which is 1.07% of the standard-cell area,
+against a budget of about 1%.
+
+A gate-level patch of a few tens of gates can therefore be built within
+about 30 um of the logic it joins, which adds at most a few picoseconds of
+wire to a path. A larger patch must reach further, and each type runs out
+after its 80 cells. The field cannot take a change that needs a new
+register, since it has no spare flip-flops (a ``dont_touch`` flip-flop stops
+the clock tree builder, and a free one would have to join a clock tree and a
+scan chain), nor a new memory, port or clock gate, nor any wire on M6 or M7,
+which carry the grid straps and the reserved tracks. A change that needs a
+register must be made as a full-mask revision.
 
 Clock trees
 -----------
