@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "eco/cases"
+      "tests/cases/eco"
     ],
     "seconds": 40,
     "plusargs": [

@@ -2,7 +2,7 @@
 
 ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_PATCH   := $(ECO_ROOT)/eco/pcr_engine_eco.patch
-ECO_CASES   := $(ECO_ROOT)/eco/cases
+ECO_CASES   := $(ECO_ROOT)/tests/cases/eco
 ECO_SRC     := $(ECO_ROOT)/build/eco/src
 ECO_SCRATCH := $(ECO_ROOT)/build/eco/cases
 
@@ -30,7 +30,7 @@ eco-source: eco-copy
 	rm -rf $(ECO_SCRATCH)
 	python3 $(ECO_SRC)/model/gen_cases.py $(ECO_SCRATCH)
 	@diff -r -q $(ECO_SCRATCH) $(ECO_CASES) \
-	  || { echo "eco-source: eco/cases differs from the patched model, run make eco-cases" >&2; exit 1; }
+	  || { echo "eco-source: tests/cases/eco differs from the patched model, run make eco-cases" >&2; exit 1; }
 	@echo "eco-source: passed"
 
 # Rewrite the committed cases from the patched model
