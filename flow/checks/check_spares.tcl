@@ -61,6 +61,16 @@ foreach inst [$block getInsts] {
     puts "check-spares: spare [$inst getName] is not dont_touch"
     incr errors
   }
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "check-spares: spare [$inst getName] pin [[$iterm getMTerm] getName] is on no $type net"
+        incr errors
+      }
+    }
+  }
   if {[string match TIE* $master_name]} {
     continue
   }
@@ -163,7 +173,7 @@ puts [format "check-spares: %d logic cells, %d spares used, spare area %.1f um2 
   [llength $logic] $used [expr {double($spare_area) / $dbu / $dbu}] $share [expr {double($cell_area) / $dbu / $dbu}]]
 
 if {$errors > 0} {
-  fail "$errors spare cells are not as placed"
+  fail "$errors errors in the spare cells"
 }
 if {$far > 0} {
   fail "$far spare types leave logic cells beyond $::env(SPARE_REACH) um"

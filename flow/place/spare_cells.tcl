@@ -128,6 +128,8 @@ puts "spare_cells: $grid_count grid clusters, $added added for uncovered cells a
 # The cells are put on row sites without regard to what is placed there, and
 # detailed placement legalizes them with the rest.
 set cluster 0
+set spare_insts {}
+set tie_nets {}
 set spare_count 0
 set spare_area 0
 foreach centre $::spare_centres {
@@ -182,15 +184,20 @@ foreach centre $::spare_centres {
       $iterm connect $tie_net
     }
   }
-  foreach inst $cluster_insts {
-    $inst setDoNotTouch 1
-  }
-  $tie_net setDoNotTouch 1
+  lappend spare_insts {*}$cluster_insts
+  lappend tie_nets $tie_net
   incr cluster
 }
 
-# Connect the new cells to the supplies
+# Connect the supplies, then protect the spares
+# global_connect skips dont_touch cells, so the spares are marked only after it.
 global_connect
+foreach inst $spare_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 
 puts [format "spare_cells: %d clusters, %d cells, %.1f um2" $cluster $spare_count \
   [expr {double($spare_area) / $dbu / $dbu}]]
