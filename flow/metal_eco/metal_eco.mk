@@ -21,12 +21,13 @@ BASE_FINAL   := $(RESULTS)/6_final.odb
 ECO_SIGNOFF_CONFIG := $(ROOT)/signoff/pcr_engine_eco.toml
 ECO_SIGNOFF_OUT    := $(ROOT)/build/signoff/pcr_engine-eco
 
-# The patched copy's RTL replaces the base's, and nothing else of the flow changes
+# The patched copy's RTL replaces the base's, in the same order, and nothing
+# else of the flow changes
 ECO_ORFS = $(NO_ASLR) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT) \
-           VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+           VERILOG_FILES="$(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard $(ROOT)/rtl/*.sv)))"
 
-.PHONY: eco-synth eco-patch eco-route eco-final eco-signoff eco-views
+.PHONY: eco-synth eco-patch eco-route eco-final eco-paths eco-signoff eco-selftest ci-eco
 
 # Synthesize the patched RTL
 eco-synth: platform eco-source
@@ -71,11 +72,26 @@ eco-final: eco-route
 	  --run '$(ECO_ORFS) do-klayout_tech do-klayout do-gds-merged' \
 	  --run "cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds"
 
+# Slack into every moved register pin, on the revision's extracted parasitics
+# The flow's SPEF holds one corner, so each corner differs by its Liberty only.
+eco-paths:
+	@status=0; for corner in SS TT FF; do \
+	  libs="$(call views_libs,$$corner)"; \
+	  ECO_PATHS_ODB=$(ECO_RESULTS)/6_final.odb ECO_PATHS_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_PATHS_SDC=$(ROOT)/flow/constraints/pcr_engine.sdc ECO_PATHS_LIBS="$$libs" \
+	  ECO_PATHS_PATCH=$(ECO_WORK)/patch.json ECO_PATHS_CORNER=$$corner \
+	  openroad -exit -no_init -threads 4 $(ECO_SCRIPTS)/report_paths.tcl > $(ECO_WORK)/paths_$$corner.rpt 2>&1 \
+	    || status=1; \
+	  grep "^report_paths: " $(ECO_WORK)/paths_$$corner.rpt; \
+	done; exit $$status
+
 # Sign-off of the metal revision, its views and the project's own checks
 # Every check runs before the verdict. The layer comparison holds the masks
 # that the revision must leave as they are.
 ECO_VIEWS := $(ROOT)/build/views_eco
 ECO_UNCHANGED_LAYERS := M6,M7,V5,V6
+# The DEF writer puts the placement blockages on a layer of its own, 26/0,
+# which the kit's layer map does not name
 
 eco-signoff: eco-final
 	@status=0; \
@@ -83,8 +99,9 @@ eco-signoff: eco-final
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=$(ECO_VIEWS) \
 	  || { echo "eco-signoff: views FAILED" >&2; status=1; }; \
 	$(PYTHON_EXE) $(ECO_SCRIPTS)/compare_layers.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
-	  --expect-unchanged $(ECO_UNCHANGED_LAYERS) --out $(ECO_WORK)/layers.csv \
+	  --expect-unchanged $(ECO_UNCHANGED_LAYERS) --name PLACEMENT_BLK=26/0 --out $(ECO_WORK)/layers.csv \
 	  || { echo "eco-signoff: compare-layers FAILED" >&2; status=1; }; \
+	$(MAKE) --no-print-directory eco-paths || { echo "eco-signoff: eco-paths FAILED" >&2; status=1; }; \
 	for check in check-scan check-xprop check-layers check-vt check-db check-spares check-bench-figures; do \
 	  $(MAKE) --no-print-directory $$check CHECKS_FLOW=$(ECO_RESULTS) CHECK_SPARES_USED=allow VIEWS_OUT=$(ECO_VIEWS) \
 	    BENCH_LOG_DIR=$(ECO_SIGNOFF_OUT)/bench || { echo "eco-signoff: $$check FAILED" >&2; status=1; }; \
