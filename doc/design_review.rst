@@ -522,3 +522,77 @@ full-height obstructions in the same database, and ``check-layers`` measures
 the final GDS. With the first version the detailed router could still move
 clock wires near the rerouted nets, so the tree would need check-db again
 after that repair.
+
+Spare field and metal revision review
+-------------------------------------
+
+The spare field and the metal revision of release 1.3 were reviewed against
+the requirements' ECO rule and the frozen-layout checks of sign-off. The cases
+below were worked through on r8's routed database, on the first spare run r9,
+and on a trial revision of r9's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``global_connect`` skips ``dont_touch`` cells (ODB-0383). The spare
+       script marked its cells before connecting their supplies, so r9's
+       1,440 spares reached sign-off with no supply pin connected, and the
+       grid check failed on 2,880 pins.
+     - serious
+     - Connect the supplies first, then mark the spares and tie nets
+       ``dont_touch``.
+     - ``check-spares`` checks every spare's supply pins and fails on r9's
+       database with 2,880 errors; sign-off ``grid`` on r10.
+   * - E2
+     - The ID change shows in the patched netlist only when an APB read
+       selects the ID word, about once in 65,536 random patterns. On r8's
+       database, 16,384 random patterns found the four Doppler points and
+       missed both ``prdata_q`` points.
+     - serious
+     - ``derive_patch.py`` sweeps every compare point with ABC and proves the
+       rest with SAT, then derives again from SAT's counterexamples until
+       every differing point is proved equal after the patch.
+     - ``make eco-selftest`` (its case needs the sweep to find ``r_id``);
+       sign-off ``equiv`` on the revision.
+   * - E3
+     - Detailed routing of the changed nets with the other nets left as
+       routed nets worked over the whole die (about 4.5 minutes for each
+       10%, DRT-1231 on untouched nets, no result after 14 minutes) and may
+       move any neighbour's wire, M6 and M7 included. Lowering the top layer
+       on the routed database stops at the base's guides (DRT-0155).
+     - serious
+     - Route in a session where every other net is special wiring, with the
+       base's guides set aside and box guides on M1 to M5 for the changed
+       nets, then restore every held wire and compare it byte for byte.
+     - The apply report (held nets with a changed wire: 0), ``frozen`` with
+       M6, M7, V5 and V6 kept, and the layer comparison of the two GDS.
+   * - E4
+     - The router does not see a corner against the held special wiring.
+       The first route of the r9 trial left two 18 nm M3 corners against
+       held nets, and sign-off ``drc`` on that trial's GDS failed on one of
+       them (M3.S.6 at 43.23, 58.65 um). The router's own checker also
+       reports 44 violations of the base in that box, which sign-off passes.
+     - serious
+     - Check the box around the changed nets with the router's checker in
+       the result and in the start, count only what the patch adds, and
+       route again with other guide margins until nothing is added.
+     - ``route_check.tcl``: on the r9 trial margin 3 added two violations
+       and margin 2 none; sign-off ``drc`` on the revision.
+   * - E5
+     - Mutant 2 clears ``read_bank_q[0]`` where the design holds it. From a
+       state with bank 1 last read, a reset makes the egress load bank 0's
+       word, so ``wgt_tdata`` differs while ``wgt_tvalid`` is low.
+     - minor
+     - None. The data is undefined there in the design too (the memory
+       model returns X on an edge without an access), and AXI4-Stream
+       carries no data while ``wgt_tvalid`` is low.
+     - ``make mutant-proofs``: equivalent at every port once that window is
+       left out (``mutant_2_settled``); mutant 110 equivalent at every port
+       in every cycle.

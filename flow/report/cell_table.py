@@ -20,6 +20,7 @@ CLASSES = [
     ("hold_buffers", "hold buffers"),
     ("repair_buffers", "fanout and repair buffers"),
     ("taps", "taps and end caps"),
+    ("spares", "spare cells and their ties"),
 ]
 CLOCK_CLASSES = ("clock_buffers", "clock_loads", "clock_pads", "clock_gates")
 HOLD_ENDS = [("SI", "SI"), ("macro", "macro input"), ("D", "D"), ("other", "other"), ("mixed", "mixed")]
@@ -166,6 +167,9 @@ def classify(block, design, clock_nets):
             continue
         if site_type == "CORE_WELLTAP" or site_type.startswith("ENDCAP"):
             classes[instance.getName()] = "taps"
+            continue
+        if last_name(instance).startswith("spare_") and instance.isDoNotTouch():
+            classes[instance.getName()] = "spares"
             continue
         buffer = design.isBuffer(master) or design.isInverter(master)
         inputs = signal_iterms(instance, "INPUT")
