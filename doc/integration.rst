@@ -391,3 +391,33 @@ Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every
 LEF check                                                       1,256 reserved tracks open, 2,512 other
                                                                 tracks covered, no GDS M7 shape outside
 =============================================================  ============================================
+
+Metal revision
+--------------
+
+Release 1.3 has two layouts: the base, and its metal revision, which changes
+only metal and via shapes on M1 to M5 and V0 to V4. Both read the same pins in
+the same places, with the same outline, supply pins, clock tree and reserved
+M7 tracks, so either drops into the same place of the top without a change to
+the top's grid or routing.
+
+At the ports the revision differs in two ways, both given in *Salonga-PCR
+precoder reconstruction engine*, section Revisions:
+
+==================  =====================  ===================================
+Behaviour           Base                   Metal revision
+==================  =====================  ===================================
+``ID`` register     0x50435201             0x50435202
+Basis-pair angle    theta_d(m) + theta_t   theta_d(m) - theta_t(q) mod 1024
+                    (q) mod 1024
+==================  =====================  ===================================
+
+Software tells the two apart by the ``ID`` value. Every other register,
+port, timing budget and reset behaves as in the base.
+
+``make eco-signoff`` writes the revision's hand-off views into
+``build/views_eco/`` with the same steps as ``make views``: the GDS, the
+netlist with and without supplies, the SPEF, the SDC for each mode and
+corner, and Liberty at SS, TT and FF. Use them in place of the base's views
+for the revision. Its figures are given by the run record of e10
+(``runs/r10_release.rst``).

@@ -40,6 +40,12 @@ d8b   0b6ff6b's flow, r7's   sign-off        +22.4      0           +6.0 (FF)   
       placement              timing only
 r8    0b6ff6b, clean         sign-off        +20.9      0           +6.1 (FF)     0         0 markers,   14,839 um2
       checkout (1.2)                                                                        deck 0
+r9    e1243c2, clean         sign-off        met        -           -             0         0 markers    -
+      checkout, spares       (stopped)
+r10   5d17b24, r9's          sign-off        +22.9      0           +9.4 (FF)     0         0 markers,   14,996 um2
+      checkout (1.3 base)                                                                   deck 0
+e10   ec4165b, metal         sign-off        +22.9      0           +8.9 (FF)     -         0 markers,   14,996 um2
+      revision on r10                                                                       deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 ======  ===========================  ============================================
@@ -108,6 +114,21 @@ d8b     the final stage              and d8b's timing preview passes
 r8      0b6ff6b, clean checkout      release 1.2: SIGNOFF PASS in both modes;
                                      6,881 fewer cells, 1.8 mW less power, no
                                      pad ahead of a gate (``r8_release.rst``)
+r9      e1243c2, clean checkout      the first spare field reaches sign-off
+                                     with its supply pins open: global_connect
+                                     skips dont_touch cells (``r10_release.rst``)
+t9      metal revision scripts on    the router leaves two M3 corners against
+        r9's final database          held special nets, and sign-off's deck
+                                     flags one; a second guide margin adds none
+                                     (``r10_release.rst``)
+r10     5d17b24, r9's checkout       base of 1.3 with 1,440 spares (1.02% of
+                                     the cell area): every margin holds but the
+                                     port-register skew at SS, 52.5 ps
+                                     (``r10_release.rst``)
+e10     ec4165b, on r10              metal revision of 1.3: eight spares, 25
+                                     nets rerouted, no cell changed, M6, M7, V5
+                                     and V6 kept; sign-off fails only the same
+                                     skew item (``r10_release.rst``)
 ======  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
@@ -116,5 +137,6 @@ it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
 placement-png`` (``placement.png``), ``make clock-png``
 (``clock_arrivals.png``) and ``make clock-tree-png`` (``clock_tree.png``),
 each from the run that the record names. ``make cell-table`` writes the
-``*_cell_table.rst`` files. The pictures, ``r8_cell_table.rst`` and
-``signoff.csv`` are r8's, and ``r7_cell_table.rst`` is r7's.
+``*_cell_table.rst`` files. The pictures, ``r10_cell_table.rst`` and
+``signoff.csv`` are r10's and e10's (``signoff.csv`` holds both names), and
+the older cell tables are r7's and r8's.

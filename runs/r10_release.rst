@@ -1,0 +1,194 @@
+r10 and e10: spare field and metal revision, release 1.3
+=========================================================
+
+Release 1.3 is a base layout with a field of spare cells (run r10) and its
+metal revision, which changes the sign of the Doppler phase and the ``ID``
+value on the metal masks alone (run e10). This record covers the failed
+first spare run r9, the trial revision on r9's database, and both release
+runs.
+
+Runs
+----
+
+=====  =========================================  ==========================================
+Run    Command and commit                         Result
+=====  =========================================  ==========================================
+r9     ``make signoff SIGNOFF_ARGS=--record``,    stopped during sign-off: ``grid`` failed on
+       clean checkout of e1243c2, 8 threads       2,880 spare supply pins, ``slack`` passed
+t9     metal revision scripts on r9's final       ``frozen`` passed; sign-off ``drc`` failed
+       database, outside the flow                 on one M3 corner of the first route
+r10    ``make signoff-base SIGNOFF_ARGS=          SIGNOFF FAIL: 27 passed, ``clocks`` failed
+       --record`` in r9's checkout, moved to      (port-register skew at SS); listed in
+       5d17b24; stages up to global placement     ``signoff/pending`` afterwards
+       kept from r9 by their stamps
+e10    ``make eco-signoff SIGNOFF_ARGS=--record`` see section Metal revision
+       in the same checkout at ec4165b, on r10's
+       base; its sign-off read the pending list
+       of 0f5b45e
+=====  =========================================  ==========================================
+
+The stamps of ``platform``, ``synth``, ``floorplan`` and ``global-place``
+matched in r10 (their inputs are byte for byte those of r9), so r10 ran the
+flow from placement repair, where the spare stage sits. Every later stage ran
+again.
+
+r9: spare supplies left open
+----------------------------
+
+r9's sign-off failed ``grid``::
+
+   FAIL  grid         6 of 7 items passed, 218 s
+           fail pins: 2880 supply pins are on no net of their kind (global_connect
+           ties cells that were added late): spare_1_AOI21x1/VDD, ...
+
+``global_connect`` skips ``dont_touch`` instances (ODB-0383), and
+``spare_cells.tcl`` marked each cluster before it connected the supplies. The
+script now connects the supplies of every spare first and marks the cells and
+tie nets afterwards (5d17b24). ``check-spares`` now checks every spare's
+supply pins: it fails on r9's final database with 2,880 errors and passes on
+r10's. r9 was stopped at that point; its ``slack`` check had passed.
+
+Spare field in r10
+------------------
+
+``flow/place/spare_cells.tcl`` made 72 clusters on the triangular grid and 8
+more beside the macros, 1,440 cells of 152.8 um2. ``make check-spares`` on
+r10's final database:
+
+====================================  ==================================
+Figure                                r10
+====================================  ==================================
+Clusters, cells                       80, 1,440 (16 gate types and two ties)
+Area                                  152.8 um2, 1.02% of 14,996.2 um2 of
+                                      standard cells (budget about 1%)
+Worst distance from a logic cell to   18.17 um (``INVx3``), 16.06 to
+the nearest free spare of a type      18.17 um over the types, limit 20 um
+Leakage of the spares, sign-off       1.808 uW, 0.11% of the block's 1.694 mW
+power at TT                           of leakage
+====================================  ==================================
+
+The leakage is the sum of the ``spare_*`` rows of sign-off's
+``power/instances.tsv``.
+
+Base: r10 against r8
+--------------------
+
+============================  ===============================  ===============================
+Figure                        r8 (1.2)                         r10 (1.3 base)
+============================  ===============================  ===============================
+Setup WNS func SS, TT, FF     +20.9, +193.3, +253.0 ps         +22.9, +190.6, +256.8 ps
+Setup WNS shift SS            +483.1 ps                        +445.3 ps
+Hold WNS SS, TT, FF           +18.2, +11.9, +6.1 ps            +29.6, +16.7, +9.4 ps
+Port-register skew SS         14.7 ps                          52.5 ps (limit 45 ps, failed)
+Port-register skew TT, FF     -                                35.5, 25.8 ps
+Clock-pin slew TT             40.0 ps                          46.4 ps (limit 60 ps)
+Signal slew SS, TT, FF        0.2348, 0.2078, 0.2112 ns        0.2522, 0.2350, 0.2300 ns
+IR drop VDD, VSS              1.50% (10.51 mV)                 1.56% (10.9 mV), 1.49%
+Power, of it clock            100.31, 11.23 mW                 100.57, 11.50 mW
+Placed cells, cell area       108,017, 14,838.9 um2            109,524, 14,996.2 um2
+Hold buffers final            2,837                            2,832
+Clock pads                    951                              1,078
+Wire length                   595,887 um                       594,480 um
+``core_clk`` arrivals         327.8 to 402.7 ps, spread 74.8   289.5 to 394.8 ps, spread 105.3
+(``make cell-table``)                                          (1st to 99th percentile 45.1)
+Sign-off                      PASS, 28 passed                  FAIL, 27 passed, ``clocks`` failed
+============================  ===============================  ===============================
+
+Every other sign-off check passed in r10, ``drc``, ``lvs``, ``grid``, ``ir``,
+``equiv``, ``rtl``, ``gatesim`` and ``mutants`` among them. The cell and
+power table of r10 is ``runs/r10_cell_table.rst``.
+
+Port-register skew
+~~~~~~~~~~~~~~~~~~
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.052537 ns (at most 0.045),
+        u_egress/skid_count_q[1]$_SDFF_PP0_/CLK at 0.2821, mean 0.3347;
+        3 of 305 port registers over
+
+The three registers sit on ``clkbuf_leaf_257_clk_regs``, seven buffers from
+the port with no pad. The tree step's balance read every group at or after
+392 ps on its trial route (``4_1_cts.log``, rounds 4 and 5), while the flow's
+extraction puts this leaf at 303.9 ps and sign-off at 282.1 ps, so the group
+was never padded. The spare clusters changed the placement and so the tree;
+r8's port registers were within 14.7 ps. The same leaf makes the earliest
+``core_clk`` sink of the cell table (289.5 ps), which is why the arrival
+spread grew from 74.8 to 105.3 ps. No repair was tried in 1.3, because the
+base flow may change only by the spare stage, and a new base run with a fix
+would have left no time for the revision. The item stands in
+``signoff/pending``.
+
+Metal revision
+--------------
+
+The specification change (theta(p) = theta_d(m) - theta_t(q) mod 1024, and
+``ID`` 0x50435202) is ``eco/pcr_engine_eco.patch``. ``make eco-synth``
+synthesizes the patched copy as flow variant ``eco``, which is the revision's
+``files.synth``. The patched bench passed on the patched RTL (16 of 16), and
+the base bench failed on it at its first ``ID`` read.
+
+Patch
+~~~~~
+
+``derive_patch.py`` on r10's final database and the patched netlist (e10,
+``build/eco/work/patch.rpt``):
+
+- 12,927 compare points; ABC's sweep proved 12,921 equal and SAT found six
+  that differ: ``u_phase/doppler_late_q`` bits 1 and 2 of both Doppler
+  angles, and ``u_apb_regs/apb_prdata`` bits 0 and 1 (the ``prdata_q``
+  register). Simulation with 16,384 random patterns found only the four
+  Doppler points (design review row E2).
+- Eight gates, all proved equal to the patched netlist at their points by
+  SAT: two ``NAND2x1``, two ``XNOR2x1`` and four ``XOR2x1``. Each Doppler bit
+  takes the base's nets of ``doppler_q`` as its inputs, and each ``prdata_q``
+  bit is the old input XOR the ID-read decode (``u_apb_regs/_0310_``).
+
+``apply_patch.tcl`` mapped the gates onto these spares (distance from the
+centre of the pins each gate joins):
+
+==========  ===============  =====================  ===============
+Gate        Master           Spare                  Distance (um)
+==========  ===============  =====================  ===============
+eco_1       ``NAND2x1``      ``spare_20_NAND2x1``   11.59
+eco_2       ``XNOR2x1``      ``spare_20_XNOR2x1``   8.71
+eco_3       ``XOR2x1``       ``spare_20_XOR2x1``    12.56
+eco_4       ``NAND2x1``      ``spare_19_NAND2x1``   21.80
+eco_5       ``XNOR2x1``      ``spare_19_XNOR2x1``   18.48
+eco_6       ``XOR2x1``       ``spare_19_XOR2x1``    22.28
+eco_7       ``XOR2x1``       ``spare_72_XOR2x1``    6.39
+eco_8       ``XOR2x1``       ``spare_0_XOR2x1``     15.65
+==========  ===============  =====================  ===============
+
+The six register inputs moved to the new nets ``eco_n1`` to ``eco_n6``. The
+four hold buffers that fed the old ``doppler_late_q`` inputs now drive
+nothing, since no cell may be removed.
+
+Routing
+~~~~~~~
+
+25 nets changed: the eight new nets, the nine base nets that the gates tap,
+the four nets that lost a register input and the four tie nets of the
+clusters used. The router session held the other 109,221 nets as special
+wiring. Each route took 81 to 85 s after 263 s of pin access for the eight
+spare pins that had no access point, and the whole step 792 s on 8 threads.
+
+=====================================  ====================  ====================
+Figure                                 guide margin 3        guide margin 2
+=====================================  ====================  ====================
+Router markers, antenna violations     0, 0                  0, 0
+Held nets with a changed wire          0 of 109,221          0 of 109,221
+Router checker in the box around the   46, of which 44 in    44, all in the start
+changed nets                           the start
+Added                                  two M3 corner-        none (taken)
+                                       spacing, 18 nm
+=====================================  ====================  ====================
+
+On the t9 trial the first route gave the same two corners, and sign-off
+``drc`` on that trial's GDS failed on one of them::
+
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+        at (43.23, 58.65) in pcr_engine; stock blocks have none
+
+The second was in a window that the deck did not draw. The retry with
+another guide margin is what made e10's ``drc`` pass (design review row E4).
