@@ -74,16 +74,19 @@ eco-final: eco-route
 
 # Slack into every moved register pin, on the revision's extracted parasitics
 # The flow's SPEF holds one corner, so each corner differs by its Liberty only.
+eco_paths_corner = \
+	ECO_PATHS_ODB=$(ECO_RESULTS)/6_final.odb ECO_PATHS_SPEF=$(ECO_RESULTS)/6_final.spef \
+	ECO_PATHS_SDC=$(ROOT)/flow/constraints/pcr_engine.sdc ECO_PATHS_LIBS="$(call views_libs,$(1))" \
+	ECO_PATHS_PATCH=$(ECO_WORK)/patch.json ECO_PATHS_CORNER=$(1) \
+	openroad -exit -no_init -threads 4 $(ECO_SCRIPTS)/report_paths.tcl > $(ECO_WORK)/paths_$(1).rpt 2>&1 || status=1; \
+	grep "^report_paths: " $(ECO_WORK)/paths_$(1).rpt;
+
 eco-paths:
-	@status=0; for corner in SS TT FF; do \
-	  libs="$(call views_libs,$$corner)"; \
-	  ECO_PATHS_ODB=$(ECO_RESULTS)/6_final.odb ECO_PATHS_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  ECO_PATHS_SDC=$(ROOT)/flow/constraints/pcr_engine.sdc ECO_PATHS_LIBS="$$libs" \
-	  ECO_PATHS_PATCH=$(ECO_WORK)/patch.json ECO_PATHS_CORNER=$$corner \
-	  openroad -exit -no_init -threads 4 $(ECO_SCRIPTS)/report_paths.tcl > $(ECO_WORK)/paths_$$corner.rpt 2>&1 \
-	    || status=1; \
-	  grep "^report_paths: " $(ECO_WORK)/paths_$$corner.rpt; \
-	done; exit $$status
+	@status=0; \
+	$(call eco_paths_corner,SS) \
+	$(call eco_paths_corner,TT) \
+	$(call eco_paths_corner,FF) \
+	exit $$status
 
 # Sign-off of the metal revision, its views and the project's own checks
 # Every check runs before the verdict. The layer comparison holds the masks
