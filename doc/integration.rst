@@ -396,7 +396,7 @@ Metal revision
 --------------
 
 Release 1.3 has two layouts: the base, and its metal revision, which changes
-only metal and via shapes on M1 to M5 and V0 to V4. Both read the same pins in
+only metal and via shapes on M1 to M5 and V1 to V4. Both read the same pins in
 the same places, with the same outline, supply pins, clock tree and reserved
 M7 tracks, so either drops into the same place of the top without a change to
 the top's grid or routing.
@@ -419,5 +419,8 @@ port, timing budget and reset behaves as in the base.
 ``build/views_eco/`` with the same steps as ``make views``: the GDS, the
 netlist with and without supplies, the SPEF, the SDC for each mode and
 corner, and Liberty at SS, TT and FF. Use them in place of the base's views
-for the revision. Its figures are given by the run record of e10
-(``runs/r10_release.rst``).
+for the revision. The LEF is the base's byte for byte. The Liberty models
+differ at the APB address inputs, whose setup and hold arcs move by up to
+52.0 ps at SS, 34.9 ps at TT and 25.7 ps at FF, because the ID decode now also
+drives two gates of the patch; every other arc moves by at most 0.5 ps. The
+figures come from e10 (``runs/r10_release.rst``).

@@ -10,22 +10,32 @@ runs.
 Runs
 ----
 
-=====  =========================================  ==========================================
-Run    Command and commit                         Result
-=====  =========================================  ==========================================
-r9     ``make signoff SIGNOFF_ARGS=--record``,    stopped during sign-off: ``grid`` failed on
-       clean checkout of e1243c2, 8 threads       2,880 spare supply pins, ``slack`` passed
-t9     metal revision scripts on r9's final       ``frozen`` passed; sign-off ``drc`` failed
-       database, outside the flow                 on one M3 corner of the first route
-r10    ``make signoff-base SIGNOFF_ARGS=          SIGNOFF FAIL: 27 passed, ``clocks`` failed
-       --record`` in r9's checkout, moved to      (port-register skew at SS); listed in
-       5d17b24; stages up to global placement     ``signoff/pending`` afterwards
-       kept from r9 by their stamps
-e10    ``make eco-signoff SIGNOFF_ARGS=--record`` see section Metal revision
-       in the same checkout at ec4165b, on r10's
-       base; its sign-off read the pending list
-       of 0f5b45e
-=====  =========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - Run
+     - Command and commit
+     - Result
+   * - r9
+     - ``make signoff SIGNOFF_ARGS=--record``, clean checkout of e1243c2, 8
+       threads
+     - stopped during sign-off: ``grid`` failed on 2,880 spare supply pins,
+       ``slack`` passed
+   * - t9
+     - the metal revision scripts on r9's final database, outside the flow
+     - ``frozen`` passed; sign-off ``drc`` failed on one M3 corner of the
+       first route
+   * - r10
+     - ``make signoff-base SIGNOFF_ARGS=--record`` in r9's checkout, moved to
+       5d17b24; the stages up to global placement kept from r9 by their
+       stamps
+     - SIGNOFF FAIL: 27 passed, ``clocks`` failed (port-register skew at SS);
+       listed in ``signoff/pending`` afterwards
+   * - e10
+     - ``make eco-signoff SIGNOFF_ARGS=--record`` in the same checkout at
+       ec4165b, on r10's base; its sign-off read the pending list of 0f5b45e
+     - SIGNOFF FAIL: 28 passed, ``clocks`` failed (the same item)
 
 The stamps of ``platform``, ``synth``, ``floorplan`` and ``global-place``
 matched in r10 (their inputs are byte for byte those of r9), so r10 ran the
@@ -88,7 +98,7 @@ Power, of it clock            100.31, 11.23 mW                 100.57, 11.50 mW
 Placed cells, cell area       108,017, 14,838.9 um2            109,524, 14,996.2 um2
 Hold buffers final            2,837                            2,832
 Clock pads                    951                              1,078
-Wire length                   595,887 um                       594,480 um
+Wire length                   595,887 um                       594,476 um
 ``core_clk`` arrivals         327.8 to 402.7 ps, spread 74.8   289.5 to 394.8 ps, spread 105.3
 (``make cell-table``)                                          (1st to 99th percentile 45.1)
 Sign-off                      PASS, 28 passed                  FAIL, 27 passed, ``clocks`` failed
@@ -192,3 +202,140 @@ On the t9 trial the first route gave the same two corners, and sign-off
 
 The second was in a window that the deck did not draw. The retry with
 another guide margin is what made e10's ``drc`` pass (design review row E4).
+
+Layout left unchanged
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check against r10's final database passed every item,
+with these figures, which are also the revision's goals:
+
+=====================================  ============  ============
+Figure                                 e10           Goal
+=====================================  ============  ============
+``cells_added``, ``cells_removed``     0, 0          0, 0
+``cells_resized``, ``cells_moved``     0, 0          0, 0
+``nets_rerouted``                      25            at most 38
+Ports, pins, pin order, outline        unchanged     unchanged
+Placement, base layers, clock tree     unchanged     unchanged
+M6, M7, V5, V6                         unchanged     unchanged
+=====================================  ============  ============
+
+``flow/metal_eco/compare_layers.py`` compared r10's and e10's GDS layer by
+layer (XOR of the merged, flattened shapes, and the labels) in 283 s:
+
+=========  ================  ================  =============
+Layer      r10 shapes        e10 shapes        XOR (um2)
+=========  ================  ================  =============
+M1         1,805,808         1,805,812         0.008550
+V1         3,889,412         3,889,416         0.038232
+M2         1,575,456         1,575,562         1.020348
+V2         681,007           681,073           0.078408
+M3         1,210,706         1,210,945         1.553526
+V3         208,166           208,260           0.045792
+M4         309,731           309,879           3.792120
+V4         174,760           174,764           0.002304
+M5         87,786            87,792            0.177312
+=========  ================  ================  =============
+
+Nine of the 39 layers changed; V0, V5, M6, V6, M7 (with its pins and
+labels), the pin layers below and every front-end layer are unchanged, so the
+revision needs nine new masks. The script was seen to fail on a copy of r8's
+GDS with one added M4 rectangle, named as a layer that must not change, and
+on a missing file (``make eco-selftest`` runs these cases).
+
+Slack on the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-paths`` (``flow/metal_eco/report_paths.tcl``) times the six moved
+register inputs on the flow's extraction of e10, with each corner's Liberty.
+The first version of the target read the FF Liberty at every corner, which
+showed as equal figures at SS, TT and FF; a1def06 fixed it, and the table is
+from the run after the fix.
+
+========================================  ================  ================  ================
+Pin                                       SS setup,         TT setup,         FF setup,
+                                          hold (ps)         hold (ps)         hold (ps)
+========================================  ================  ================  ================
+``u_apb_regs/apb_prdata[0]`` D            1,904.3, 102.5    2,041.4, 67.4     2,114.6, 45.4
+``u_apb_regs/apb_prdata[1]`` D            1,887.8, 99.6     2,028.9, 65.4     2,105.5, 44.4
+``u_phase/doppler_late_q[1]`` D           631.9, 65.2       708.0, 41.8       750.1, 23.7
+``u_phase/doppler_late_q[2]`` D           613.2, 50.4       696.0, 31.5       740.9, 15.4
+``u_phase/doppler_late_q[4]`` D           669.7, 36.5       733.9, 21.2       768.2, 8.8
+``u_phase/doppler_late_q[5]`` D           648.3, 54.8       718.7, 34.1       756.2, 17.7
+========================================  ================  ================  ================
+
+Sign-off, which extracts with its own rules, finds the block's worst hold at
+FF on one of these paths (``u_phase/doppler_q[4]`` to
+``doppler_late_q[4]``, +8.9 ps, against +9.4 ps in r10). The gate replaced
+the hold buffer that fed that input, which now drives nothing.
+
+Sign-off of e10
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/pcr_engine_eco.toml``: SIGNOFF FAIL, 28 passed,
+``clocks`` failed on the same port-register skew as r10 (the clock tree is
+r10's), and antenna, rebuilt, levels, faults and record not applicable
+(record wrote the figures). ``equiv`` proved all 11,549 registers, 182 outputs
+and 988 macro inputs equal to the patched RTL synthesized again, ``rtl``
+matched the patched RTL, the patched bench passed 12 of 12 runs, ``gatesim``
+24 of 24, mutants 96.7% and 95.0%, ``drc`` 0 on 258 rules, ``lvs`` passed,
+IR 1.56%. The sign-off read a pending list whose skew row named
+``pcr_engine`` only, which does not cover the configuration named
+``pcr_engine-eco``; the row now names ``pcr_engine*``.
+
+The project's checks on e10: ``check-scan`` (10 chains, 11,531 scan flops),
+``check-xprop``, ``check-layers``, ``check-vt`` (SLVT 1.68%),
+``check-bench-figures``, the layer comparison and ``eco-paths`` pass.
+``check-db`` misses its two targets as in r10. ``check-spares`` failed in
+e10, because it held the revision to the base's reach: the eight spares taken
+leave 1,362, 1,704 and 1,335 logic cells more than 20 um from a free
+``NAND2x1``, ``XOR2x1`` and ``XNOR2x1`` (worst 26.1, 30.3 and 26.1 um). The
+check now reports that reach for a revision and requires it of the base
+only; on e10's database it then passes (eight spares used, every other spare
+free, tied and protected).
+
+Hand-off views of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` on e10's database wrote ``build/views_eco/``: GDS, LEF,
+netlists with and without supplies, SPEF and Liberty at SS, TT and FF, and
+SDC for each mode and corner, every plain SDC equal to the flow's at every
+port. The LEF is byte for byte the base's. The Liberty models differ from the
+base's at the APB address inputs, whose setup and hold arcs move by up to
+52.0 ps at SS (34.9 at TT, 25.7 at FF) because the ID decode now also drives
+two patch gates, and by at most 0.5 ps elsewhere.
+
+Mutants 2 and 110
+-----------------
+
+``make mutant-proofs`` (``tests/formal/``) runs 13 checks with ABC's PDR in
+about four minutes on two threads, each failing check confirmed by replaying
+its trace; no proof holds a wide sum, so the solver rule for 64-bit sums does
+not apply.
+
+- Mutant 110 (``seq_ctrl.sv``: ``alloc_tag_q`` loads every cycle) is proved
+  equivalent to the design at every port in every cycle, after three lemmas
+  proved on their own (the ingest keeps a full half's tag, the sequencer's
+  tag equals the previous cycle's while a request is up, and the egress
+  takes only granted regions).
+- Mutant 2 (``out_buffer.sv``: ``read_bank_q[0]`` cleared instead of held) is
+  distinguished: from a state with bank 1 last read, a reset makes the egress
+  load bank 0's word, so ``wgt_tdata`` differs at cycle 2 while ``wgt_tvalid``
+  is low. The design's own data is undefined there (the memory model returns
+  X on an edge without an access), and with the payload exempt only while
+  ``wgt_tvalid`` is low across a reset it is proved equivalent at every port.
+  No bench can check undefined data, so nothing was added to the extra bench.
+
+Each kind of check was seen to fail on a deliberately wrong mutant or lemma.
+r10's ``make signoff-base`` ran them: 13 of 13 as expected.
+
+Not run or open
+---------------
+
+- The port-register skew at SS is not repaired (section Port-register skew).
+- r10's base verdict with the pending row in effect, and ``--release``:
+  ``signoff run signoff/pcr_engine.toml --release`` on r10's build ended in
+  SIGNOFF FAIL (28 passed, ``clocks`` failed, the item shown as open), since
+  nothing may be open at a release.
+- Only one patch was mapped and routed. A change that needs more than the
+  nearest few spares of a type, or a new register, was not tried.

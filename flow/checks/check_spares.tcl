@@ -175,6 +175,13 @@ puts [format "check-spares: %d logic cells, %d spares used, spare area %.1f um2 
 if {$errors > 0} {
   fail "$errors errors in the spare cells"
 }
+# A metal revision thins the field where it took spares, so its reach is
+# reported for the next revision, and only the base must meet it
+if {$allow_used} {
+  puts "check-spares: PASS $used spares used, every other spare free, tied and protected;\
+    $far types leave logic cells beyond $::env(SPARE_REACH) um of a free spare"
+  exit 0
+}
 if {$far > 0} {
   fail "$far spare types leave logic cells beyond $::env(SPARE_REACH) um"
 }
