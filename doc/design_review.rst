@@ -596,3 +596,18 @@ and on a trial revision of r9's database.
      - ``make mutant-proofs``: equivalent at every port once that window is
        left out (``mutant_2_settled``); mutant 110 equivalent at every port
        in every cycle.
+   * - E6
+     - The spare field moves the placement, and so the clock tree. In r10 one
+       free-register leaf group (``clkbuf_leaf_257_clk_regs``, three
+       ``u_egress`` port registers) was read at or after 392 ps on the tree
+       step's trial route and never padded, while the final extraction puts
+       it about 90 ps earlier. The port-register skew at SS rose from 14.7 ps
+       (r8) to 52.5 ps against 45 ps.
+     - serious
+     - None in 1.3, since the base flow may change only by the spare stage.
+       The leaf drives only those registers, and an RVT swap of it makes them
+       10.2 ps later (scratch session, flow extraction at SS), which fits
+       the routed repair. The balance should also see the group's real
+       arrival.
+     - Sign-off ``clocks`` in r10 and e10 (failed, listed in
+       ``signoff/pending``).

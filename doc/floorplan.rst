@@ -450,10 +450,13 @@ any logic cell that is then further than 16 um (``SPARE_RADIUS``) from a
 centre gets a cluster of its own. A cluster spreads over three rows about
 2.5 um wide, and detailed placement moves its cells by a few microns, so the
 stated reach is 20 um (``SPARE_REACH``): every logic cell has a free spare of
-each type within 20 um of its centre on the final layout. On the global
-placement of r8 the script made 72 grid clusters and 8 more beside the
-macros, 1,440 cells and 152.8 um2, which is 1.07% of the standard-cell area,
-against a budget of about 1%.
+each type within 20 um of its centre on the final layout. In r10 the script
+made 72 grid clusters and 8 more beside the macros, 1,440 cells and 152.8
+um2, which is 1.02% of the final standard-cell area (14,996.2 um2), against a
+budget of about 1%. On r10's final layout the nearest free spare of each type
+lies at most 18.17 um from any logic cell (``INVx3``; the other types 16.06 to
+17.63 um), and the spares leak 1.808 uW at sign-off's power corner, 0.11% of
+the block's 1.694 mW of leakage.
 
 A gate-level patch of a few tens of gates can therefore be built within
 about 30 um of the logic it joins, which adds at most a few picoseconds of

@@ -124,10 +124,18 @@ extraction puts this leaf at 303.9 ps and sign-off at 282.1 ps, so the group
 was never padded. The spare clusters changed the placement and so the tree;
 r8's port registers were within 14.7 ps. The same leaf makes the earliest
 ``core_clk`` sink of the cell table (289.5 ps), which is why the arrival
-spread grew from 74.8 to 105.3 ps. No repair was tried in 1.3, because the
+spread grew from 74.8 to 105.3 ps. No repair went into 1.3, because the
 base flow may change only by the spare stage, and a new base run with a fix
 would have left no time for the revision. The item stands in
 ``signoff/pending``.
+
+The leaf buffer drives these three registers only. On r10's final database
+with the flow's extraction at SS, swapping it from ``BUFx12_ASAP7_75t_L`` to
+the RVT ``BUFx12_ASAP7_75t_R`` makes all three 10.2 ps later (303.9 to 314.1
+ps). Applied to sign-off's figures, that would bring the deviation to about
+42 ps against 45 ps. A swap keeps every wire, so it fits the routed repair
+(``flow/eco/repair_routed.tcl``). It was measured in a scratch session only;
+sign-off and the hold at those registers' inputs were not run on it.
 
 Metal revision
 --------------
