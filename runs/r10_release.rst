@@ -289,7 +289,10 @@ matched the patched RTL, the patched bench passed 12 of 12 runs, ``gatesim``
 24 of 24, mutants 96.7% and 95.0%, ``drc`` 0 on 258 rules, ``lvs`` passed,
 IR 1.56%. The sign-off read a pending list whose skew row named
 ``pcr_engine`` only, which does not cover the configuration named
-``pcr_engine-eco``; the row now names ``pcr_engine*``.
+``pcr_engine-eco``; the row now names ``pcr_engine*``. Run again on the same
+build with that row at a6b544d (``--out build/signoff/pcr_engine-eco_open``,
+8 threads, 13:15 to 13:43), sign-off ended in SIGNOFF OPEN: 29 passed,
+``clocks`` open, antenna, rebuilt, levels and faults not applicable.
 
 The project's checks on e10: ``check-scan`` (10 chains, 11,531 scan flops),
 ``check-xprop``, ``check-layers``, ``check-vt`` (SLVT 1.68%),
