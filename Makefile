@@ -145,16 +145,19 @@ route: grt
 	  --run "rm -f $(PRE_ECO_ODB) $(RESULTS)/5_2_route_pre_eco.spef" \
 	  --run '$(ORFS) do-5_2_route'
 
-# Timing repair on the routed database: threshold swaps for setup and hold,
-# which leave every wire as routed
+# Routed repair: the clock balance on the flow's extraction, which pads
+# early groups and routes only their clock nets, then threshold swaps for
+# setup and hold, which leave every wire as routed
 # Every repair starts from the routed start, so a second run after a change to
-# the repair scripts never repairs an already repaired database.
-ECO_FILES = $(call flow_scripts,eco)
+# the repair scripts never repairs an already repaired database. The balance
+# routes with the metal revision's router script and checker.
+ECO_FILES = $(call flow_scripts,eco) $(ROOT)/flow/metal_eco/route_nets.py $(ROOT)/flow/metal_eco/route_check.tcl
 
 eco: route
 	+@$(STAMP) eco --after $(STAMPS)/route.sha256 $(STAGE_INPUTS) $(addprefix --file ,$(ECO_FILES)) \
 	  --output $(PRE_ECO_ODB) --output $(ROUTED_ODB) \
 	  --run "if [ -f $(PRE_ECO_ODB) ]; then cp $(PRE_ECO_ODB) $(ROUTED_ODB); else cp $(ROUTED_ODB) $(PRE_ECO_ODB); fi" \
+	  --run '$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/balance_routed.tcl RUN_LOG_NAME_STEM=5_2_balance' \
 	  --run '$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_2_eco'
 
 # Fill cells, density fill, final report and GDS

@@ -170,6 +170,21 @@ export GRT_HOLD_CAP            = 3000
 export GRT_HOLD_ITERATIONS     = 1000
 export GRT_BALANCE             = 0
 
+# Routed clock balance (make eco, balance_routed.tcl): on the flow's
+# extraction of the routed block, every group earlier than its target by
+# more than CLOCK_ROUTED_TOLERANCE ps (half the 24 ps that a pad adds at SS
+# on r10) gets up to CLOCK_ROUTED_MAX_PADS pads
+# behind its head, and only the changed clock nets are routed, up to
+# CLOCK_ROUTED_TOP_LAYER, with the guide margins tried in turn. The final
+# extraction must agree with each group's prediction within
+# CLOCK_ROUTED_AGREEMENT ps (repair_routed.tcl).
+export PCR_METAL_ECO_DIR           = $(PCR_ROOT)/flow/metal_eco
+export CLOCK_ROUTED_TOLERANCE      = 12
+export CLOCK_ROUTED_MAX_PADS       = 4
+export CLOCK_ROUTED_TOP_LAYER      = M5
+export CLOCK_ROUTED_GUIDE_MARGINS  = 3 2 5 1
+export CLOCK_ROUTED_AGREEMENT      = 8
+
 # Routed repair (make eco): threshold swaps only, with margins on extracted
 # parasitics; a cell slowed for hold keeps ECO_HOLD_SETUP_GUARD of setup slack
 export PCR_ECO_DIR             = $(PCR_ROOT)/flow/eco

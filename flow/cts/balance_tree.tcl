@@ -395,6 +395,20 @@ for {set round 1} {$round <= 5} {incr round} {
     global_route -end_incremental
   }
 }
+# Keep each group's last figure, the estimate plus its trial-route offset,
+# so that the routed repair can print it beside the flow's extraction
+if {$parasitics eq "placement" && [info exists ::env(RESULTS_DIR)]} {
+  set channel [open $::env(RESULTS_DIR)/4_1_balance.txt w]
+  puts $channel "# group sinks estimate offset figure (ps); written by flow/cts/balance_tree.tcl"
+  estimate_parasitics -placement
+  set last_groups [group_arrivals $block]
+  dict for {head mean} [group_means $last_groups] {
+    set offset [expr {[dict exists $offsets $head] ? [dict get $offsets $head] : 0.0}]
+    puts $channel [format "%s:%s %d %.2f %.2f %.2f" [lindex $head 0] [[lindex $head 1] getName] \
+      [llength [dict get $last_groups $head]] $mean $offset [expr {$mean + $offset}]]
+  }
+  close $channel
+}
 puts [format "balance_tree: %d pad buffers of %s on %s parasitics, %d for free registers, %d behind register gates, %d behind memory gates" \
   [tcl::mathop::+ {*}[dict values $added]] [$pad_master getName] $parasitics \
   [dict get $added "free registers"] [dict get $added "register gates"] [dict get $added "memory gates"]]

@@ -9,6 +9,9 @@ from openroad import Design, Tech
 
 log = open(os.environ["ECO_ROUTE_REPORT"], "a")
 RECT_OPCODE = 0x0E
+# Pins that a changed net must reach: signal pins, and the clock pins of
+# registers and gates, which the routed clock balance (flow/eco) reroutes
+ROUTED_PIN_TYPES = ("SIGNAL", "CLOCK")
 
 
 def note(message):
@@ -109,7 +112,7 @@ def pin_groups(net):
             items.append(box)
             owners.append(None)
     for iterm in net.getITerms():
-        if iterm.getSigType() != "SIGNAL":
+        if iterm.getSigType() not in ROUTED_PIN_TYPES:
             continue
         for box in pin_boxes(iterm):
             items.append(box)
@@ -163,7 +166,7 @@ note(f"routing {len(changed)} changed nets up to {top_layer.getName()}")
 missing = 0
 for net in changed:
     for iterm in net.getITerms():
-        if iterm.getSigType() == "SIGNAL" and len(iterm.getPrefAccessPoints()) == 0:
+        if iterm.getSigType() in ROUTED_PIN_TYPES and len(iterm.getPrefAccessPoints()) == 0:
             missing += 1
 if missing:
     fail(f"{missing} pins of the changed nets have no stored access point")
