@@ -611,3 +611,46 @@ and on a trial revision of r9's database.
        arrival.
      - Sign-off ``clocks`` in r10 and e10 (failed, listed in
        ``signoff/pending``).
+
+Clock balance review
+--------------------
+
+The tree step's balance was checked against the flow's extraction of r10's
+routed database, group by group, after the port-register skew miss of
+release 1.3 (row E6). Its per-group figures were read from the tree stage
+run again on r10's placement (``4_1_balance.txt``; the tree database came
+out byte-identical to r10's), and the trial route was repeated on r10's tree
+database. The figures are in ``runs/r11_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The balance trusted its trial route. That route took
+       ``clknet_5_29_0_clk_regs``, the branch above the port registers'
+       leaf and the three ``u_egress`` gates, about 225 um of guides north
+       round a congested patch (sinks 45 um apart), and read 48.7 ps of wire
+       delay where the final extraction has 12.2 ps. The leaf got an offset
+       of +86.3 ps, the largest of 483, and was read at 394.8 ps against a
+       final 304.0 ps. Over all groups the trial-route figures stand 29.1 to
+       90.8 ps later than the extraction (median 44.7), while the plain
+       placement estimate stands 27.8 ps earlier to 1.9 ps later, so the
+       offsets added error rather than removed it.
+     - serious
+     - A second balance on the routed database, on the flow's own
+       extraction (``flow/eco/balance_routed.tcl``), pads every group that
+       is early against the mean where its timing room allows and routes
+       only the changed clock nets. The routed repair prints each group's
+       tree figure, prediction and final figure and fails when a
+       prediction and the final extraction differ by more than 8 ps. The
+       tree step keeps its trial route, so that the base up to global route
+       repeats r10 exactly; a balance on the placement estimate alone is
+       untried.
+     - The comparison in ``5_2_eco.log`` on every run; sign-off ``clocks``
+       (port-register skew) in the trial and in r11.
