@@ -23,7 +23,9 @@ proc cg_head {iterm} {
       return ""
     }
     set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    if {$head eq "" || ($input_name eq "CLK" && [lindex $head 1] ne "CLK")} {
+    # The routed balance's own pads stand behind a group's head and never head a group
+    if {[string match clkpad_routed_* [$driver getName]]} {
+    } elseif {$head eq "" || ($input_name eq "CLK" && [lindex $head 1] ne "CLK")} {
       set head [list $driver $input_name]
     }
     set input [$driver findITerm $input_name]

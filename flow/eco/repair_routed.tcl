@@ -32,7 +32,7 @@ foreach line [split [read $channel] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  lassign $line name sinks extracted target pads added prediction
+  lassign [split $line] name sinks extracted target pads added prediction
   dict set predicted $name [list $sinks $extracted $target $pads $added $prediction]
 }
 close $channel
@@ -44,7 +44,7 @@ if {[file exists $::env(RESULTS_DIR)/4_1_balance.txt]} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    dict set tree [lindex $line 0] [lindex $line 4]
+    dict set tree [lindex [split $line] 0] [lindex [split $line] 4]
   }
   close $channel
 }
