@@ -531,6 +531,20 @@ sit behind one. The tree is built in these steps.
 #. ``flow/cts/post_cts.tcl`` reads the SDC again, so that port budgets count
    from the mean clock arrival, and repairs setup and hold at the slow and
    fast corners.
+#. After detailed routing, the routed repair stage finishes the balance on
+   the flow's extraction of the routed block
+   (``flow/eco/balance_routed.tcl``). Every group earlier than the clock's
+   mean arrival by more than 12 ps gets a ``BUFx12_ASAP7_75t_L`` between its
+   head and the head's loads, and ``BUFx4_ASAP7_75t_L`` pads ahead of that
+   while the group is still early, as far as the setup slack of the paths
+   that it launches into other groups (less 5 ps) and the hold slack of the
+   paths that it captures from them (less 10 ps) allow. Only the changed
+   clock nets are routed, with every other wire held.
+   ``flow/eco/repair_routed.tcl`` then extracts the result and fails if any
+   group's final mean differs from the balance's prediction by more than
+   8 ps. The trial route of the tree step reads groups 29 to 91 ps later than
+   the routed block has them, and on r10 it hid the port registers' leaf,
+   whose branch it detoured (``runs/r11_release.rst``).
 
 The builder's delay buffers sat high in the tree, so each of them made a
 whole branch late, and it balanced the gates' tree against the registers'
