@@ -525,8 +525,9 @@ proc drop_group {head} {
 }
 
 # Route the changed nets; a route that leaves markers on a padded group's
-# nets drops that group and routes again at the same margin, and any other
-# failure, or a route that adds a violation, moves to the next margin
+# nets, or to which the checker finds a violation added on them, drops that
+# group and routes again at the same margin, and any other failure moves to
+# the next margin
 set added {}
 set drops 0
 set margins [split $::env(CLOCK_ROUTED_GUIDE_MARGINS)]
@@ -581,6 +582,25 @@ while {$margin_index < [llength $margins]} {
   }
   if {[llength $added] == 0} {
     break
+  }
+  # An added violation on a padded group's nets drops that group, and the
+  # route is run again at the same margin
+  set failed_heads [dict create]
+  foreach violation $added {
+    foreach source [lindex [split $violation |] 1] {
+      set name [string range $source 4 end]
+      if {[string match net:* $source] && [dict exists $head_of_net $name]} {
+        dict set failed_heads [dict get $head_of_net $name] 1
+      }
+    }
+  }
+  if {[dict size $failed_heads] > 0 && $drops < 2} {
+    incr drops
+    foreach head [dict keys $failed_heads] {
+      puts "balance_routed: [cg_name $head] loses its pads, since the check found a violation added on its nets"
+      drop_group $head
+    }
+    continue
   }
   incr margin_index
 }
