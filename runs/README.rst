@@ -46,6 +46,15 @@ r10   5d17b24, r9's          sign-off        +22.9      0           +9.4 (FF)   
       checkout (1.3 base)                                                                   deck 0
 e10   ec4165b, metal         sign-off        +22.9      0           +8.9 (FF)     -         0 markers,   14,996 um2
       revision on r10                                                                       deck 0
+t11   7e07df5 routed         sign-off        +14.2      0           +9.0 (FF)     -         0 markers,   15,004 um2
+      repair on r10's                                                                       deck 0
+      routed start
+r11   810d9f8, clean         sign-off        +14.6      0           +9.0 (FF)     0         0 markers,   15,005 um2
+      checkout (1.3 base;                                                                   deck 0
+      stages to detailed
+      route from 7e07df5)
+e11   810d9f8, metal         sign-off        +14.6      0           +9.0 (FF)     -         0 markers,   15,005 um2
+      revision on r11                                                                       deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 ======  ===========================  ============================================
@@ -129,6 +138,23 @@ e10     ec4165b, on r10              metal revision of 1.3: eight spares, 25
                                      nets rerouted, no cell changed, M6, M7, V5
                                      and V6 kept; sign-off fails only the same
                                      skew item (``r10_release.rst``)
+a11     7c15b44's tree stage on      the tree step's trial route detoured the
+        r10's placement; r10's       port registers' branch and read the leaf
+        databases                    86 ps late; its figures stand 29 to 91 ps
+                                     later than the routed block
+                                     (``r11_release.rst``)
+t11     7e07df5's routed repair on   the routed balance pads 32 groups, its
+        r10's routed start           predictions agree within 0.6 ps, and
+                                     sign-off's port-register skew at SS falls
+                                     from 52.5 to 24.3 ps (``r11_release.rst``)
+r11     810d9f8, clean checkout;     release 1.3 base: SIGNOFF PASS in both
+        stages to detailed route     modes and with ``--release``; port-register
+        from 7e07df5                 skew 24.1 ps at SS, arrival spread 74.8 ps
+                                     (``r11_release.rst``)
+e11     810d9f8, on r11              release 1.3 metal revision: the revision's
+                                     scripts serve the new base; the
+                                     same eight spares and 25 nets, SIGNOFF
+                                     PASS (``r11_release.rst``)
 ======  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
@@ -137,6 +163,6 @@ it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
 placement-png`` (``placement.png``), ``make clock-png``
 (``clock_arrivals.png``) and ``make clock-tree-png`` (``clock_tree.png``),
 each from the run that the record names. ``make cell-table`` writes the
-``*_cell_table.rst`` files. The pictures, ``r10_cell_table.rst`` and
-``signoff.csv`` are r10's and e10's (``signoff.csv`` holds both names), and
-the older cell tables are r7's and r8's.
+``*_cell_table.rst`` files. The pictures, ``r11_cell_table.rst`` and
+``signoff.csv`` are r11's and e11's (``signoff.csv`` holds both names), and
+the older cell tables are r7's, r8's and r10's.
