@@ -26,7 +26,7 @@ name = "fakeram_32x46"
 [[macro]]
 name = "fakeram_256x128"
 
-# Modes: the SDC reads SIGNOFF_MODE, and SCAN_CASE holds scan_en and scan_mode
+# Modes: the SDC reads SIGNOFF_MODE. SCAN_CASE holds scan_en and scan_mode at 0 in func, and scan_mode at 1 in shift, where scan_en is timed
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/pcr_engine.sdc"]

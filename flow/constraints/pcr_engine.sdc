@@ -33,10 +33,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Test pins
-if {$hold_test_pins} {
-    # Hold scan_en and scan_mode at 0 in func and 1 in shift. Only sign-off holds them: the flow leaves them free, so that shift paths get hold repair.
-    set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en scan_mode}]
+# Test pins: only sign-off holds them; the flow leaves them free, so that shift paths get hold repair
+if {$hold_test_pins && $mode eq "func"} {
+    # Hold scan_en and scan_mode at 0 in func, where neither switches
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+if {$hold_test_pins && $mode eq "shift"} {
+    # Hold scan_mode at 1 in shift. scan_en switches there between the last shift edge and the capture edge, and is timed.
+    set_case_analysis 1 [get_ports scan_mode]
 }
 
 # Drivers and loads
@@ -106,6 +110,12 @@ set_input_delay {*}$apb_edge -min 0 $apb_scan_in
 set_output_delay {*}$apb_edge -max $apb_rest $apb_scan_out
 set_output_delay {*}$apb_edge -min 0 $apb_scan_out
 
+# In sign-off's shift mode scan_en also enables the scan and clock-gate test inputs of the APB domain: it has the same budget against apb_clk
+if {$hold_test_pins && $mode eq "shift"} {
+    set_input_delay {*}$apb_edge -max $apb_rest -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
+}
+
 # Crossings and resets keep a bound of one core period in every mode
 set crossing_bound 900
 
@@ -127,12 +137,20 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
 # Leave hold untimed on the APB reset, which is asynchronous to pclk
 set_false_path -hold -from [get_ports presetn]
 
+# scan_en in sign-off's shift mode: each domain's registers take it against their own clock
+if {$hold_test_pins && $mode eq "shift"} {
+    # Cut scan_en from its apb_clk budget into core_clk registers, which take it against core_clk
+    set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    # Cut scan_en from its core_clk budget into apb_clk registers, which take it against apb_clk
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+}
+
 # Test pins in the flow
 if {!$hold_test_pins} {
-    # Leave scan_mode untimed in the flow. It only selects the reset bypass, and sign-off holds it in every mode.
+    # Leave scan_mode untimed in the flow. It only selects the reset bypass, and sign-off holds it in both modes.
     set_false_path -from [get_ports scan_mode]
-    # Leave scan_en untimed into the APB domain in the flow, where it would be timed as a crossing from core_clk. Sign-off holds it in every mode.
+    # Leave scan_en untimed into the APB domain in the flow, where it would be timed as a crossing from core_clk. Sign-off times it there in shift, against apb_clk at the 10 ns period.
     set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
-    # Time scan_en for hold only in the flow. Held at 0 in func, it switches only in shift, where sign-off gives it the 10 ns period, so setup at 900 ps would only draw repair to the scan enable tree.
+    # Time scan_en for hold only in the flow. Held at 0 in func, it switches only in shift, where sign-off times setup and hold at the 10 ns period, so setup at 900 ps would only draw repair to the scan enable tree.
     set_false_path -setup -from [get_ports scan_en]
 }
