@@ -63,7 +63,10 @@ Registers
 
 Registers are 32 bits at word addresses. A transfer takes one wait state:
 ``apb_pready`` rises in the second cycle of the access phase. Unmapped
-addresses read 0, ignore writes and answer with ``apb_pslverr``.
+addresses read 0, ignore writes and answer with ``apb_pslverr``. An address
+whose bits 1:0 are not 0 is unmapped. A write to a read-only register is
+ignored and answered without ``apb_pslverr``. In every register, bits outside
+the fields are ignored on a write and read 0.
 
 =======  ============  ======  ===========  ======================================
 Offset   Name          Access  Reset        Fields
@@ -71,7 +74,8 @@ Offset   Name          Access  Reset        Fields
 0x000    ID            RO      0x50435201   block identifier
 0x004    CONFIG        RW      0x00000826   5:0 N3 (1 to 38), 11:8 N4 (1, 2, 4, 8)
 0x008    CORE_CONFIG   RO      0            5:0 N3 and 11:8 N4 that the core holds,
-                                            31 the core holds a configuration
+                                            31 the core holds a configuration; all
+                                            bits read 0 while the core holds none
 0x00C    IRQ_STATUS    W1C     0            0 DROP, 1 ZERO
 0x010    IRQ_ENABLE    RW      0            0 DROP, 1 ZERO
 0x014    REPORTS       RO      0            15:0 good reports taken, modulo 2^16
@@ -84,12 +88,13 @@ reads 0x50435202, and the weights differ in the sign of the Doppler phase (see
 the specification, section Revisions).
 
 A write to CONFIG with N3 of 0 or above 38, or N4 other than 1, 2, 4 or 8, is
-refused with ``apb_pslverr`` and changes nothing. Bits outside the fields are
-ignored on a write and read 0.
+refused with ``apb_pslverr`` and changes nothing.
 
 CORE_CONFIG and the three counters show the core's values as of the latest
-status transfer, at most about 50 ns old. The counters are the core's, and
-``rst_n`` clears them.
+status transfer. The status that a read returns is at most 9 ``pclk`` and 6
+``clk`` cycles old at the read's first access cycle (50.4 ns at the nominal
+periods). The counters are the core's, and ``rst_n`` clears them. A report is
+counted once its last beat is taken.
 
 ``DROP`` is set when a status transfer reports at least one dropped report
 since the previous transfer, and ``ZERO`` likewise for zero columns.
@@ -100,7 +105,8 @@ Configuration transfer
 ----------------------
 
 The APB side sends CONFIG to the core without a pause, one transfer after
-another. A new CONFIG value therefore reaches the core within about 40 ns. A
+another. A CONFIG value therefore reaches the core at most 5 ``pclk`` and 9
+``clk`` cycles after its write completes (33.1 ns at the nominal periods). A
 report takes the configuration that the core holds in the cycle in which its
 header beat is accepted, and keeps it to its last weight.
 
@@ -135,14 +141,18 @@ Two reports with the same tag                        Both are computed. The tag 
 Resets
 ------
 
-Hold ``rst_n`` low for at least four ``clk`` cycles and at least three
-``pclk`` cycles, which is 17 ``clk`` cycles at the nominal periods, and
-``presetn`` low for at least four ``pclk`` cycles. Both clocks must run
-throughout. The ``pclk`` cycles of ``rst_n`` let a status transfer that the
-reset cuts finish on the APB side before the core starts the next one. A
-shorter ``rst_n`` can leave the status handshake with two requests in flight,
-which the ports do not show but which can tear a status word. The two resets
-may be asserted in any order and overlap in any way.
+Hold ``rst_n`` low for at least four ``clk`` cycles, three ``pclk`` cycles and
+floor(2 T_pclk / T_clk) + 3 ``clk`` cycles, and ``presetn`` for at least four
+``pclk`` cycles and floor(2 T_clk / T_pclk) + 3 ``pclk`` cycles (17 ``clk``
+and 4 ``pclk`` cycles at the nominal periods). Either clock may run below its
+rated frequency, at any ratio, with these lengths. Both clocks must run
+throughout a reset. Outside a reset either clock may stop, and transfers
+across the crossings wait until it runs. The ``pclk`` cycles of ``rst_n`` let
+a status transfer that the reset cuts finish on the APB side before the core
+starts the next one. A shorter ``rst_n`` can leave the status handshake with
+two requests in flight, which the ports do not show but which can tear a
+status word. The two resets may be asserted in any order and overlap in any
+way.
 
 =======================  ======================================================
 Event                    What the ports show
@@ -169,7 +179,8 @@ Event                    What the ports show
                          samples ``presetn`` low, and ``apb_irq`` on the
                          fourth. An access that completes up to then has
                          taken effect; one that has not completed waits, with
-                         ``apb_pready`` low, until the domain runs again. The
+                         ``apb_pready`` low, until the domain runs again, and
+                         then completes normally on the reset values. The
                          core keeps running on the configuration it holds.
 ``presetn`` rises        The registers hold their reset values, so the next
                          configuration transfer brings N3 = 38 and N4 = 8 to the
@@ -186,7 +197,9 @@ Both together            Both of the above. ``rpt_tready`` rises once a
                          with the next transfer, and a report whose header is
                          taken in between uses the earlier value. To start
                          from the reset values, hold ``rst_n`` low until four
-                         ``pclk`` cycles after ``presetn`` falls.
+                         ``pclk`` cycles after ``presetn`` falls. At power-up
+                         the CONFIG value before ``presetn`` is undefined, so
+                         ``presetn`` must fall no later than ``rst_n``.
 =======================  ======================================================
 
 Resets during a transfer
@@ -210,7 +223,9 @@ configuration           the reset carries the CONFIG value held before it
 transfer                and can still land. No transfer starts after that
                         until the APB side acts again, and the first one
                         then carries the reset values. Until it lands, the
-                        core keeps the configuration it holds.
+                        core keeps the configuration it holds. A CONFIG
+                        value written on those edges reaches the core only
+                        if such a transfer starts after it.
 ``rst_n`` during a      A status transfer sent on ``clk`` edges 1 to 3 of
 status transfer         the reset carries the values from before the reset.
                         The transfers after it carry counters that restart
@@ -233,7 +248,10 @@ reset and its value after it.
 Scan
 ----
 
-In shift mode (scan_en = 1, scan_mode = 1) ``scan_in[i]`` shifts through chain
-i to ``scan_out[i]`` on rising edges of the chain's clock: ``clk`` for chains 0
-to 8 and ``pclk`` for chain 9. In functional mode both scan inputs are 0 and
-``scan_out`` is not used.
+In shift mode (scan_mode = 1, both clocks at 100 MHz), while scan_en is 1,
+``scan_in[i]`` shifts through chain i to ``scan_out[i]`` on rising edges of
+the chain's clock: ``clk`` for chains 0 to 8 and ``pclk`` for chain 9. A rising
+edge with scan_en at 0 captures the functional inputs of every flip-flop.
+scan_en changes only within its input budget against each clock
+(*Integrating pcr_engine*, section Port timing). In functional mode both scan
+inputs are 0 and ``scan_out`` is not used.

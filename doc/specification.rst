@@ -25,6 +25,14 @@ the freeze.
 Function
 --------
 
+The weights are the precoder of the Enhanced Type II codebook for predicted
+PMI (the Rel-18 Doppler codebook) of 3GPP TS 38.214 V18.11.0, clause
+5.2.2.2.10, computed for one (t, l, f) at a time in the fixed-point steps
+below. The Doppler factor of that clause is ``exp(-j 2 pi t d(q) / N4)``, which
+the metal revision of release 1.3 implements (section Revisions). The base
+revision computes ``exp(+j 2 pi t d(q) / N4)`` and so departs from the
+standard whenever N4 is 4 or 8.
+
 Limits and terms
 ~~~~~~~~~~~~~~~~
 
@@ -40,7 +48,7 @@ Basis pair p                       2 m + q, 0 to 7
 Nonzero coefficients K(l)          1 to 48 a layer, at most 96 a report
 Subbands N3                        1 to 38 (APB configuration)
 Time instances N4                  1, 2, 4 or 8 (APB configuration)
-Lanes LANES                        4 (parameter, 3 to 5 accepted)
+Lanes LANES                        4 (5 is also supported; 3 is not)
 =================================  =======================================
 
 The delay basis indices of a layer, and the two Doppler indices, need not
@@ -82,7 +90,9 @@ Bits         Field
 53:51        Doppler basis index d(1)
 63:54        reserved
 64+16l +: 7  strongest coefficient of layer l, as a bitmap position (0 to 95)
+71+16l       reserved
 72+16l +: 4  reference amplitude code of the weaker polarization of layer l
+76+16l +: 4  reserved
 ===========  ==================================================================
 
 Delay basis beat: n(l, m) is at bits ``24 l + 6 m +: 6``. Bits 127:96 are
@@ -290,6 +300,13 @@ except where an instance must wait for an output buffer region (see Memories).
 The largest report (K = 45, 45, 3, 3, N3 = 38, N4 = 8) takes
 38 x 8 x (12 + 12 + 3 + 3) = 9,120 cycles, or 8.2 us.
 
+The sustained rate of 90% of the collision-free rate holds for the
+testbench's mix (N3 = 19, N4 = 8), in which every instance takes one output
+macro. An instance that needs a pair waits while the other pair drains, and a
+one-macro instance holds half of this one, so reports that alternate between
+four layers and one layer at N3 = 38 and N4 = 1 run at about 60% of the
+collision-free rate.
+
 Egress sends three beats a column and at most one beat a cycle, so it keeps up
 with three-cycle columns.
 
@@ -339,8 +356,9 @@ Clock          Port    func               shift     Domain
 =============  ======  =================  ========  ============================
 
 The two clocks are asynchronous in every mode. In mode ``func``, scan_en and
-scan_mode are 0. In mode ``shift``, both are 1 and both clock ports run at
-100 MHz.
+scan_mode are 0. In mode ``shift``, scan_mode is 1 and both clock ports run at
+100 MHz; scan_en is 1 while the chains shift and 0 for a capture edge, and
+sign-off times its change against both clocks at the 10 ns period.
 
 Crossings
 ~~~~~~~~~
@@ -355,7 +373,11 @@ acknowledge when the request has fallen. The data is stable from two receiver
 cycles before it is taken until the next transfer starts. Each sender starts a
 new transfer as soon as the previous one has returned to zero, so the core
 always converges on the APB registers and APB on the core's status. A round
-trip takes about 30 ns.
+trip takes at most six cycles of each clock (35.4 ns at the nominal periods).
+A CONFIG value reaches the core at most 5 ``pclk`` and 9 ``clk`` cycles after
+its write completes (33.1 ns), and the status that an APB read returns is at
+most 9 ``pclk`` and 6 ``clk`` cycles old at the read's first access cycle
+(50.4 ns).
 
 Each domain's reset clears the request of the handshake that it sends. Only a
 rising request carries data, so this starts no transfer. A receiver's
@@ -409,22 +431,30 @@ next request rises on edge N + 4, so the stale acknowledge must reach the
 synchronizer output by edge N + 3. For a sender period T_s and a receiver
 period T_r that gives N >= floor(2 T_r / T_s) + 3.
 
-===========  ==================  ===========  ==========  ===================
-Reset        Request it clears   Answered by  Bound on N  Minimum length
-===========  ==================  ===========  ==========  ===================
-``rst_n``    status              APB side     14 clk      4 clk and 3 pclk
-                                                          cycles (17 clk)
-``presetn``  configuration       core         3 pclk      4 pclk cycles
-===========  ==================  ===========  ==========  ===================
+===========  ==================  ===========  =================================  ===================================
+Reset        Request it clears   Answered by  Bound on N                         Minimum length
+===========  ==================  ===========  =================================  ===================================
+``rst_n``    status              APB side     floor(2 T_pclk / T_clk) + 3 clk    4 clk, 3 pclk and floor(2 T_pclk /
+                                              (14 clk at the nominal periods)    T_clk) + 3 clk cycles (17 clk at
+                                                                                 the nominal periods)
+``presetn``  configuration       core         floor(2 T_clk / T_pclk) + 3 pclk   4 pclk and floor(2 T_clk / T_pclk)
+                                              (3 pclk at the nominal periods)    + 3 pclk cycles (4 pclk at the
+                                                                                 nominal periods)
+===========  ==================  ===========  =================================  ===================================
+
+Either clock may run below its rated frequency, at any ratio, with these
+lengths.
 
 For ``rst_n``, a status request cut on clk edge 4 is acknowledged up to 10 ns
 later and seen by the core 1.8 ns after that, on clk edge 17 at the latest, so
-at least 14 clk cycles are needed. Three ``pclk`` cycles (15 ns) cover this
-whenever the ``pclk`` period is at least three ``clk`` periods, and they are
-17 ``clk`` cycles at the nominal periods. For ``presetn``, the core
-acknowledges a cut configuration request within 1.8 ns, and the APB
-synchronizer output shows it on pclk edge 6 at the latest, so the four cycles
-of the synchronizer path already cover it. The lengths apply in mode
+at least 14 clk cycles are needed. At the nominal periods the three ``pclk``
+cycles (15 ns, 17 ``clk`` cycles) are the longest of the three lengths. For
+``presetn``, the core acknowledges a cut configuration request within 1.8 ns,
+and the APB synchronizer output shows it on pclk edge 6 at the latest, so at
+the nominal periods the four cycles of the synchronizer path already cover
+it; once the ``clk`` period reaches the ``pclk`` period, the bound
+floor(2 T_clk / T_pclk) + 3 is the longer (7 ``pclk`` cycles at ``clk``
+100 MHz and ``pclk`` 200 MHz). The lengths apply in mode
 ``func``. The interface specification gives what each reset alone does at
 the ports.
 
