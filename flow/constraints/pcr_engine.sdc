@@ -137,12 +137,22 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
 # Leave hold untimed on the APB reset, which is asynchronous to pclk
 set_false_path -hold -from [get_ports presetn]
 
-# scan_en in sign-off's shift mode: each domain's registers take it against their own clock
+# scan_en in sign-off's shift mode: each domain's scan enables take it against their own clock, with setup and hold.
+# Its budget against the other clock reaches them only as a crossing, bounded by the shift period.
 if {$hold_test_pins && $mode eq "shift"} {
-    # Cut scan_en from its apb_clk budget into core_clk registers, which take it against core_clk
-    set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-    # Cut scan_en from its core_clk budget into apb_clk registers, which take it against apb_clk
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    # The scan enables of each domain: the SE pins of its flip-flops and of its clock gates, which only scan_en drives
+    foreach clock {core_clk apb_clk} {
+        set scan_enables($clock) [get_pins -quiet [all_registers -clock $clock -data_pins] -filter "name == SE"]
+    }
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        foreach clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks] {
+            lappend scan_enables([get_name $clock]) [get_pins -of_objects $gate -filter "name == SE"]
+        }
+    }
+    # Bound scan_en from its apb_clk budget into the core_clk scan enables by the shift period; their setup and hold count from its core_clk budget
+    set_max_delay $apb_period -ignore_clock_latency -from [get_clocks apb_clk] -to $scan_enables(core_clk)
+    # Bound scan_en from its core_clk budget into the apb_clk scan enables by the shift period; their setup and hold count from its apb_clk budget
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $scan_enables(apb_clk)
 }
 
 # Test pins in the flow
