@@ -162,15 +162,21 @@ Ports                                       Clock      Mode   Input delay  Outpu
 ``scan_in[8:0]``, ``scan_en``,              core_clk   func   360 ps       360 ps
 ``scan_mode``, ``scan_out[8:0]``
 ``scan_in[9]``, ``scan_out[9]``             apb_clk    func   2 ns         2 ns
-every port                                  its clock  shift  4 ns         4 ns
+``scan_en``                                 core_clk   shift  4 ns
+                                            and
+                                            apb_clk
+every other port                            its clock  shift  4 ns         4 ns
 ==========================================  =========  =====  ===========  ============
 
-Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loads
-10 fF. The budgets outside the stream and APB ports in func, and every budget
-in shift, are 40% of the clock period. ``rst_n`` and ``presetn`` have no
-input delay. Each is bounded by one core period (900 ps) to its reset
-synchronizer and scan bypass, with the clock latency ignored and no hold
-check.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loads 10 fF.
+The budgets outside the stream and APB ports in func, and every budget in
+shift, are 40% of the clock period. In shift, ``scan_en`` has its budget
+against each clock: each domain's scan enables are timed for setup and hold
+against their own clock, and the other clock's budget reaches them as a
+crossing, bounded by one shift period with the clock latency ignored.
+``rst_n`` and ``presetn`` have no input delay. Each is bounded by one core
+period (900 ps) to its reset synchronizer and scan bypass, with the clock
+latency ignored and no hold check.
 
 Resets
 ------
@@ -191,14 +197,17 @@ func     0            0              1.11 GHz     200 MHz
 shift    1            1              100 MHz      100 MHz
 =======  ===========  =============  ===========  ===========
 
-Sign-off times each mode with ``scan_en`` and ``scan_mode`` held as the table
-gives them, and the top must drive them that way. Only these two modes are
-constrained. There are ten chains, ``scan_in[i]`` to
+In func, sign-off holds ``scan_en`` and ``scan_mode`` at 0. In shift it holds
+``scan_mode`` at 1 and times ``scan_en`` as a switching input: it is 1 while
+the chains shift and 0 for a capture edge, and it reaches the scan enables of
+every flip-flop and the test enables of the clock gates within its 4 ns input
+budget against each clock. The top must drive them that way. Only these two
+modes are constrained. There are ten chains, ``scan_in[i]`` to
 ``scan_out[i]``, shifting on rising edges. Chains 0 to 8 run on ``clk`` and
 chain 9 on ``pclk``. Each of chains 0 to 8 holds 1,268 or 1,269 flip-flops
 (11,417 in all) and chain 9 holds 114, and 116 clock gates take their test
-enable from ``scan_en`` (run r3; in r6 ``check-scan`` traced the same
-11,531 scan flops in ten chains). Each ``scan_out`` port is driven by its own
+enable from ``scan_en`` (run r3; in r6 ``check-scan`` traced the same 11,531
+scan flops in ten chains). Each ``scan_out`` port is driven by its own
 ``BUFx4_ASAP7_75t_L`` beside the pin.
 
 Hand-off
@@ -342,7 +351,7 @@ flow's SDC. An SDC is handed off only when the same ports are constrained
 and no port is more optimistic than under the flow's SDC by more than
 0.01 ps, the rounding of the written delays. The SDCs keep the clocks,
 uncertainties, crossing and reset bounds, the case analysis on ``scan_en``
-and ``scan_mode``, the ``BUFx4_ASAP7_75t_L`` drivers, the 10 fF loads and the
+and ``scan_mode`` in func and on ``scan_mode`` in shift, the ``BUFx4_ASAP7_75t_L`` drivers, the 10 fF loads and the
 derates. Times are in ps and capacitances in fF, as in the kit's Liberty.
 
 Parasitics
