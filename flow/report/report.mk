@@ -75,3 +75,24 @@ cell-table:
 	  --run $(TABLE_RUN) --results $(TABLE_RESULTS) --signoff $(TABLE_SIGNOFF) \
 	  --limits $(REPORT_ROOT)/signoff/pcr_engine.limits.toml --sdc $(REPORT_ROOT)/flow/constraints/pcr_engine.sdc \
 	  --libs "$(REPORT_LIBS)" --out $(TABLE_OUT)
+
+# Slack of scan_en's paths in mode shift at SS and FF, on the flow's extraction
+SCAN_EN_RESULTS ?= build/flow/results/asap7/pcr_engine/base
+SCAN_EN_OUT     ?= build/report/scan_en
+
+.PHONY: scan-en-slack
+
+scan-en-slack:
+	mkdir -p $(SCAN_EN_OUT)
+	@status=0; \
+	for corner in SS:WC FF:BC; do \
+	  name=$${corner%%:*}; \
+	  SCAN_EN_ODB=$(SCAN_EN_RESULTS)/6_final.odb SCAN_EN_SPEF=$(SCAN_EN_RESULTS)/6_final.spef \
+	  SCAN_EN_SDC=$(REPORT_ROOT)/flow/constraints/pcr_engine.sdc SCAN_EN_CORNER=$$name \
+	  SCAN_EN_LIBS="$$($(MAKE) --no-print-directory -s -C $(or $(FLOW_HOME),/opt/orfs/flow) \
+	    DESIGN_CONFIG=$(REPORT_ROOT)/flow/config.mk CORNER=$${corner##*:} print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	  openroad -exit -no_init -threads 2 $(REPORT_ROOT)/flow/report/scan_en_slack.tcl > $(SCAN_EN_OUT)/$$name.log 2>&1 \
+	    || status=1; \
+	  grep "^scan_en_slack:" $(SCAN_EN_OUT)/$$name.log; \
+	done; \
+	exit $$status
