@@ -70,23 +70,19 @@ The chip grid's own drop down to those ends adds to it and must fit the top's
 share of the chip budget.
 
 ======================================  ============================================
-Figure (runs r3 and r8)                 Value
+Figure (sign-off of run r12)            Value
 ======================================  ============================================
-Power at placement (TT, 0.7 V, every    91.96 mW, 131.4 mA a rail
-net at activity 0.1, no clock tree)
-Worst static drop at placement          VDD 1.65%, VSS 1.75%
-Power of the routed block (r8           100.3 mW, of which the memories take
-sign-off, workload at 900 ps)           55.6 mW and the clock 11.2 mW
-Worst static drop of the routed block   10.51 mV, 1.50% of 0.7 V
-(r8 sign-off, fed at every strap end)
+Power of the routed block (TT,          100.83 mW, of which the memories take
+workload at 900 ps)                     55.62 mW and the clock 11.77 mW
+Worst static drop of the routed block   10.93 mV, 1.56% of 0.7 V
+(fed at every strap end)
 ======================================  ============================================
 
-The block's drop thus takes 1.50 of the 2 points, and the chip grid down to
-the strap ends may take at most 0.50 points (3.5 mV) wherever a block is
-placed. The placement figures are r3's; r8's placement adds 1,037 fanout
-buffers to r3's, and its placed IR estimate was not run. The
-figures of the memories are estimates, since the kit gives them typical
-timing and power only.
+The block's drop thus takes 1.56 of the 2 points, and the chip grid down to
+the strap ends may take at most 0.43 points (3.0 mV) wherever a block is
+placed. The figures of the memories are estimates, since the kit gives them
+typical timing and power only. The metal revision (run e12) has the same
+cells, grid and power figures.
 
 Reserved M7 tracks
 ------------------
@@ -120,19 +116,21 @@ inside the block, and the block's SDC bounds them by one core period with the
 clock latency ignored and no hold check. Each clock has its own tree inside
 the block. The top must balance its clock at the block's port against the
 block's mean insertion delay below, which sign-off measured on the routed
-block (run r8); the port budgets of the next section count from it.
+block (run r12; the metal revision e12 keeps the same tree); the port
+budgets of the next section count from it.
 
 =============  ===========  ===========  ===========  ==============
 Clock          SS           TT           FF           Spread at SS
 =============  ===========  ===========  ===========  ==============
-``core_clk``   340.9 ps     255.0 ps     206.3 ps     73.3 ps
-``apb_clk``    162.4 ps     119.3 ps     94.5 ps      -
+``core_clk``   335.6 ps     250.4 ps     201.8 ps     72.7 ps
+``apb_clk``    162.1 ps     119.1 ps     94.3 ps      -
 =============  ===========  ===========  ===========  ==============
 
 The ``core_clk`` spread misses the block's 50 ps target, but the registers
-on port paths arrive within 14.7 ps of the mean at SS, inside sign-off's
-45 ps, so the port budgets below hold against the mean. The
-figures of paths through the memories are estimates (typical-only views).
+on port paths arrive within 24.2 ps of the mean at SS (16.4 ps at TT,
+12.0 ps at FF), inside sign-off's 45 ps, so the port budgets below hold
+against the mean. The figures of paths through the memories are estimates
+(typical-only views).
 
 Port timing
 -----------
@@ -201,7 +199,11 @@ In func, sign-off holds ``scan_en`` and ``scan_mode`` at 0. In shift it holds
 ``scan_mode`` at 1 and times ``scan_en`` as a switching input: it is 1 while
 the chains shift and 0 for a capture edge, and it reaches the scan enables of
 every flip-flop and the test enables of the clock gates within its 4 ns input
-budget against each clock. The top must drive them that way. Only these two
+budget against each clock. The top must drive them that way. Inside the
+block, ``scan_en`` reaches its latest scan enable 4.11 ns after the port at
+SS and 2.11 ns at FF, through up to 54 buffers, and the shift paths from it
+meet setup with at least 1.6 ns to spare at SS and hold with 20.0 ps at FF
+(sign-off of run r12). Only these two
 modes are constrained. There are ten chains, ``scan_in[i]`` to
 ``scan_out[i]``, shifting on rising edges. Chains 0 to 8 run on ``clk`` and
 chain 9 on ``pclk``. Each of chains 0 to 8 holds 1,268 or 1,269 flip-flops
@@ -304,28 +306,23 @@ time the top flat with the netlist and the SPEF. The memories have typical
 Liberty only, so every arc through a macro is an estimate at SS and FF. The
 models have no power pins, and there is no model of mode ``shift``.
 
-The ``core_clk`` arcs of r8's models span these values (ps, at the smallest
-load of each delay table):
+The ``core_clk`` arcs of r12's models span these values (ps, at the smallest
+load of each delay table; ``flow/report/liberty_arcs.py`` on the three
+models):
 
 ===============================  ================  ================  ================
 Arc from ``clk``                 SS                TT                FF
 ===============================  ================  ================  ================
-Clock to output, ``rpt_``,       417.8 to 470.8    316.4 to 348.8    257.1 to 280.3
+Clock to output, ``rpt_``,       391.5 to 518.7    292.9 to 374.6    235.1 to 296.3
 ``wgt_`` ports
-Clock to output, ``scan_out``    486.4 to 722.6    362.7 to 549.2    291.1 to 447.8
-Setup, inputs (``rst_n``         -271.6 to 8.7     -205.7 to -18.7   -167.0 to -31.2
+Clock to output, ``scan_out``    515.9 to 706.9    383.1 to 526.4    305.6 to 423.3
+Setup, inputs (``rst_n``         -255.3 to 30.8    -193.3 to 3.2     -155.6 to -10.1
 lowest)
-Hold, ``rpt_`` and ``wgt_``      171.7 to 212.8    145.7 to 172.8    128.3 to 152.7
+Hold, ``rpt_`` and ``wgt_``      170.5 to 215.9    143.5 to 171.9    125.2 to 149.4
 inputs
-Setup, hold at ``scan_in``       -228.4 to -71.7,  -174.2 to -51.2,  -142.9 to -40.7,
-                                 109.7 to 269.6    84.9 to 203.7     68.6 to 167.8
+Setup, hold at ``scan_in``       -211.1 to -67.9,  -159.8 to -43.1,  -132.9 to -30.1,
+                                 104.8 to 253.5    76.6 to 188.2     58.9 to 157.0
 ===============================  ================  ================  ================
-
-Against r7's models, the slowest functional output (``wgt_tvalid``) is
-33.7 ps earlier at SS. The scan arcs spread wider, because the chains are now
-stitched in clock-tree order and begin and end wherever their part of the
-tree lies, with repeated wires of up to 320 um to the south-edge scan pins:
-``scan_out[8]`` has 722.6 ps at SS against r7's slowest 612.0 ps.
 
 Constraints
 ~~~~~~~~~~~
@@ -382,21 +379,25 @@ differs from ``build/platform/asap7_7m/``, the platform that the flow used.
 Figures of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` on r8's final database, inside r8's ``make signoff`` from a
-clean checkout of commit 0b6ff6b (one session a step, four threads, while
-another sign-off run shared the machine):
+``make views`` on r12's final database, inside r12's ``make signoff`` from a
+clean checkout of commit da3a245 (one session a step, four threads, while the
+metal revision's sign-off and a ``--release`` sign-off run shared the
+machine):
 
 =============================================================  ============================================
-Figure                                                          r8
+Figure                                                          r12
 =============================================================  ============================================
-Run time of ``make views`` (steps one after another)            12 minutes
-Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_bitmap[0].bitmap_q[33]``,
-                                                                322.3 to 370.3 ps; each SDC's header gives
-                                                                its own corner and register
-Reference register of ``apb_clk``, arrival SS (func)            ``u_apb_regs/stat_copy_q[33]``, 148.7 to
-                                                                177.7 ps
+Run time of ``make views`` (steps one after another)            24 minutes
+Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_code_layer[2].g_code_row[2].``
+                                                                ``codes_q[89]``, 315.3 to 363.8 ps; each
+                                                                SDC's header gives its own corner and
+                                                                register
+Reference register of ``apb_clk``, arrival at SS (func)         ``u_apb_regs/stat_copy_q[48]``, 148.5 to
+                                                                177.4 ps
 Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every constrained port (376 setup
-                                                                and 374 hold in func, 216 and 214 in shift)
+                                                                and 374 hold in each mode)
+Timing models                                                   388 pins and 520 timing groups at each
+                                                                corner
 LEF check                                                       1,256 reserved tracks open, 2,512 other
                                                                 tracks covered, no GDS M7 shape outside
 =============================================================  ============================================
