@@ -405,8 +405,8 @@ LEF check                                                       1,256 reserved t
 Metal revision
 --------------
 
-Release 1.3 has two layouts: the base, and its metal revision, which changes
-only metal and via shapes on M1 to M5 and V1 to V4. Both read the same pins in
+Release 1.4 has two layouts: the base, and its metal revision, which changes
+only metal and via shapes below M6 and V5 (in e12, M1 to M4 and V1 to V3). Both read the same pins in
 the same places, with the same outline, supply pins, clock tree and reserved
 M7 tracks, so either drops into the same place of the top without a change to
 the top's grid or routing.
@@ -430,33 +430,14 @@ port, timing budget and reset behaves as in the base.
 netlist with and without supplies, the SPEF, the SDC for each mode and
 corner, and Liberty at SS, TT and FF. Use them in place of the base's views
 for the revision. The LEF is the base's byte for byte. Against its own
-base, the revision's Liberty models differ at the APB address inputs, whose
-setup arcs move by up to 51.9 ps at SS (e11 against r11; e10 against r10:
-52.0 ps at SS, 34.9 ps at TT and 25.7 ps at FF), because the ID decode now
-also drives two gates of the patch.
+base, the revision's Liberty models differ only at the APB address inputs
+``apb_paddr[3]`` and ``apb_paddr[4]``, whose setup arcs move by up to
+52.8 ps at SS, 35.4 ps at TT and 26.1 ps at FF, and whose hold arcs move by
+-8.7 ps at most, because the ID decode now also drives two gates of the
+patch; every other arc moves by less than 2 ps
+(``flow/report/compare_liberty.py``, e12's models against r12's, each arc at
+the first entry of its table).
 
-The models of release 1.3 (e11, ``runs/r11_release.rst``) differ from those
-of the first 1.3 attempt (e10) through the routed clock balance, which
-delays early groups of registers. ``flow/report/compare_liberty.py`` on the
-SS models, each arc at the first entry of its table, finds 83 arcs moved by
-more than 2 ps; every other arc moves by less than 2 ps:
-
-=================================================  ==============
-Arcs (SS, e11 against e10)                         Change (ps)
-=================================================  ==============
-Clock to output, ``wgt_tvalid``                    +49.1, +49.2
-Clock to output, ``wgt_tuser`` (4 arcs)            -7.1 to +26.5
-Clock to output, ``scan_out`` (12 arcs)            -2.8 to +25.0
-Clock to output, ``wgt_tdata``, ``wgt_tlast``      -2.7 to +2.8
-Minimum clock-tree path from ``clk``               +22.1, +25.1
-Hold, ``wgt_tready``                               +8.3, +16.0
-Setup and hold at ``scan_in[6]``                   -24.7, +25.3
-Setup, APB inputs (``apb_paddr``, ``apb_pwdata``,  -13.7 to -2.9
-``apb_psel``, ``apb_penable``, ``apb_pwrite``)
-=================================================  ==============
-
-``wgt_tvalid`` comes from ``u_egress/wgt_tvalid_q``, one of the three port
-registers on the leaf that now has two pads (51.0 ps at SS on the flow's
-extraction). A top that timed e10's views should time the later
-``wgt_tvalid`` and ``wgt_tuser`` outputs again; the APB setup arcs only
-relax.
+The base of 1.4 (r12) comes from the same flow, netlist and mode ``func``
+constraints as the base of 1.3, with its routing done again; its models
+were not compared with those of 1.3.

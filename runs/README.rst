@@ -55,6 +55,10 @@ r11   810d9f8, clean         sign-off        +14.6      0           +9.0 (FF)   
       route from 7e07df5)
 e11   810d9f8, metal         sign-off        +14.6      0           +9.0 (FF)     -         0 markers,   15,005 um2
       revision on r11                                                                       deck 0
+r12   da3a245, clean         sign-off        +21.6      0           +9.6 (FF)     0         0 markers,   15,005 um2
+      checkout (1.4 base)                                                                   deck 0
+e12   da3a245, metal         sign-off        +21.6      0           +9.6 (FF)     -         0 markers,   15,005 um2
+      revision on r12                                                                       deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 ======  ===========================  ============================================
@@ -155,6 +159,14 @@ e11     810d9f8, on r11              release 1.3 metal revision: the revision's
                                      scripts serve the new base; the
                                      same eight spares and 25 nets, SIGNOFF
                                      PASS (``r11_release.rst``)
+r12     da3a245, clean checkout      release 1.4 base: ``scan_en`` timed in
+                                     shift against both clocks meets setup by
+                                     1.6 ns at SS and hold by 20.0 ps at FF
+                                     through a 54-buffer net; SIGNOFF PASS
+                                     (``r12_release.rst``)
+e12     da3a245, on r12              release 1.4 metal revision: the same
+                                     patch and 25 nets, SIGNOFF PASS
+                                     (``r12_release.rst``)
 ======  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
@@ -163,6 +175,6 @@ it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
 placement-png`` (``placement.png``), ``make clock-png``
 (``clock_arrivals.png``) and ``make clock-tree-png`` (``clock_tree.png``),
 each from the run that the record names. ``make cell-table`` writes the
-``*_cell_table.rst`` files. The pictures, ``r11_cell_table.rst`` and
-``signoff.csv`` are r11's and e11's (``signoff.csv`` holds both names), and
-the older cell tables are r7's, r8's and r10's.
+``*_cell_table.rst`` files. The pictures, ``r12_cell_table.rst`` and
+``signoff.csv`` are r12's and e12's (``signoff.csv`` holds both names), and
+the older cell tables are r7's, r8's, r10's and r11's.
