@@ -29,7 +29,7 @@ The weights are the precoder of the Enhanced Type II codebook for predicted
 PMI (the Rel-18 Doppler codebook) of 3GPP TS 38.214 V18.11.0, clause
 5.2.2.2.10, computed for one (t, l, f) at a time in the fixed-point steps
 below. The Doppler factor of that clause is ``exp(-j 2 pi t d(q) / N4)``, which
-the metal revision of release 1.3 implements (section Revisions). The base
+the metal revision implements (section Revisions). The base
 revision computes ``exp(+j 2 pi t d(q) / N4)`` and so departs from the
 standard whenever N4 is 4 or 8.
 
@@ -165,7 +165,7 @@ Angles are in units of 1/1024 of a turn (10 bits).
 * Doppler: ``theta_t(q) = ((t x d(q)) mod N4) x (1024 / N4)``.
 * Basis pair p = 2m + q: ``theta(p) = (theta_d(m) + theta_t(q)) mod 1024``.
 
-In the metal revision of release 1.3 the Doppler angle is subtracted instead,
+In the metal revision the Doppler angle is subtracted instead,
 ``theta(p) = (theta_d(m) - theta_t(q)) mod 1024``, as given under Revisions.
 
 The rotation (rc, rs) comes from a quarter-wave table
@@ -539,9 +539,9 @@ the sizes and describes the macros, pins, reserved M7 tracks and power grid.
 Revisions
 ---------
 
-Release 1.3 comes in two revisions with the same cells in the same places.
-The base revision has the function given above and is what make builds from
-the frozen RTL. The metal revision is the base changed by a metal-only ECO.
+Releases 1.3 and 1.4 come in two revisions with the same cells in the same
+places. The base revision has the function given above and is what make
+builds from the frozen RTL. The metal revision is the base changed by a metal-only ECO.
 The gates that it needs are taken from the spare cells of the base, and only
 wiring on M1 to M5 differs. It changes two things:
 
