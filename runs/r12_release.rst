@@ -151,7 +151,7 @@ after the port at SS and 2.11 ns at FF (sign-off's ``setup.rpt``). That
 fits the 6 ns that the 4 ns budget leaves in a 10 ns period, with
 1.6 ns to spare at SS. No repair was needed, so the layout keeps the flow's
 net; a shallower net would need the flow to time ``scan_en``'s setup, which
-the issue's scope (no change but the constraints) left out.
+the scope of 1.4 (no change but the constraints) left out.
 
 Base: r12 against r11
 ---------------------
