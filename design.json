@@ -72,7 +72,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_sweep_cfg",
-      "+test=reset_sweep_stat +seed=2"
+      "+test=reset_sweep_stat +seed=2",
+      "+test=shift_exit +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

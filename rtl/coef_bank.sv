@@ -42,7 +42,23 @@ module coef_bank (
     .rd_out  (rd_data)
   );
 
+  // Judge the unit's state only once a reset has acted since the test enable
+  // was last high: in shift the registers follow no function
+  logic checks_q;
+
+  always_ff @(posedge clk) begin
+    if (test_en) begin
+      checks_q <= 1'b0;
+    end else if (rst_q) begin
+      checks_q <= 1'b1;
+    end
+  end
+
   // Check that ingest never writes the half that is being read
-  assert property (@(posedge clk) disable iff (rst_q) !(wr_en && rd_en));
+  always_ff @(posedge clk) begin
+    if (checks_q && !test_en && !rst_q) begin
+      assert (!(wr_en && rd_en));
+    end
+  end
 
 endmodule

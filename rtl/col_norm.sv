@@ -166,9 +166,21 @@ module col_norm (
 
   assign column_at = {valid_q, col_valid};
 
+  // Judge the unit's state only once a reset has acted since the test enable
+  // was last high: in shift the registers follow no function
+  logic checks_q;
+
+  always_ff @(posedge clk) begin
+    if (test_en) begin
+      checks_q <= 1'b0;
+    end else if (rst_q) begin
+      checks_q <= 1'b1;
+    end
+  end
+
   // Check that columns come at least three cycles apart
   always_ff @(posedge clk) begin
-    if (!rst_q && col_valid) begin
+    if (checks_q && !test_en && !rst_q && col_valid) begin
       assert (valid_q[2:1] == 2'b00);
     end
   end

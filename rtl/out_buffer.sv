@@ -255,9 +255,21 @@ module out_buffer (
 
   assign rd_zero = rd_zero_q;
 
+  // Judge the unit's state only once a reset has acted since the test enable
+  // was last high: in shift the registers follow no function
+  logic checks_q;
+
+  always_ff @(posedge clk) begin
+    if (test_en) begin
+      checks_q <= 1'b0;
+    end else if (rst_q) begin
+      checks_q <= 1'b1;
+    end
+  end
+
   // Check that a write and a read never meet on one macro
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_q && !test_en && !rst_q) begin
       assert ((write_hit & read_hit) == 4'b0);
     end
   end
