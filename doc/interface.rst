@@ -94,7 +94,9 @@ CORE_CONFIG and the three counters show the core's values as of the latest
 status transfer. The status that a read returns is at most 9 ``pclk`` and 6
 ``clk`` cycles old at the read's first access cycle (50.4 ns at the nominal
 periods). The counters are the core's, and ``rst_n`` clears them. A report is
-counted once its last beat is taken.
+counted once its last beat is taken, at most 38 ``clk`` cycles after the
+``clk`` edge that takes its last beat (33 with five lanes, 5 for a dropped
+report).
 
 ``DROP`` is set when a status transfer reports at least one dropped report
 since the previous transfer, and ``ZERO`` likewise for zero columns.
@@ -171,10 +173,12 @@ Event                    What the ports show
 ``rst_n`` rises          The core acts from the fourth ``clk`` edge that
                          samples ``rst_n`` high. It holds no configuration, so
                          ``rpt_tready`` stays low until the next configuration
-                         transfer lands, at most about 40 ns later. A beat
-                         offered in the first cycle waits on ``rpt_tready``
-                         and is taken as a header. ``wgt_tvalid`` stays low
-                         until a new report is computed.
+                         transfer lands, and rises at most 6 ``pclk`` and 6
+                         ``clk`` cycles after that edge (35.4 ns at the
+                         nominal periods). A beat offered in the first cycle
+                         waits on ``rpt_tready`` and is taken as a header.
+                         ``wgt_tvalid`` stays low until a new report is
+                         computed.
 ``presetn`` falls        ``apb_pready`` falls on the third ``pclk`` edge that
                          samples ``presetn`` low, and ``apb_irq`` on the
                          fourth. An access that completes up to then has
@@ -215,9 +219,9 @@ Reset and transfer      Outcome
 ``rst_n`` during a      The core takes no configuration while it is in
 configuration           reset, but it acknowledges every request, so the
 transfer                APB side never waits for it. The transfers go on,
-                        and ``rpt_tready`` rises at most 40 ns after the
-                        fourth ``clk`` edge that samples ``rst_n`` high,
-                        with the core holding the current CONFIG value.
+                        and ``rpt_tready`` rises within the bound that
+                        Resets gives for ``rst_n`` rising, with the core
+                        holding the current CONFIG value.
 ``presetn`` during a    A transfer that starts on ``pclk`` edges 1 to 3 of
 configuration           the reset carries the CONFIG value held before it
 transfer                and can still land. No transfer starts after that
