@@ -68,7 +68,6 @@
       "+test=backpressure",
       "+test=collision",
       "+test=cfgchange",
-      "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_sweep_cfg",

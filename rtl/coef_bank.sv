@@ -42,10 +42,8 @@ module coef_bank (
     .rd_out  (rd_data)
   );
 
-  // Judge the unit only once a reset has acted since the test enable was last
-  // high: in shift the registers follow no function, and they stay arbitrary
-  // until a reset acts
-`ifndef SYNTHESIS
+  // Judge the unit's state only once a reset has acted since the test enable
+  // was last high: in shift the registers follow no function
   logic checks_q;
 
   always_ff @(posedge clk) begin
@@ -55,11 +53,12 @@ module coef_bank (
       checks_q <= 1'b1;
     end
   end
-`endif
 
   // Check that ingest never writes the half that is being read
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_q || checks_q !== 1'b1 || test_en) !(wr_en && rd_en));
-`endif
+  always_ff @(posedge clk) begin
+    if (checks_q && !test_en && !rst_q) begin
+      assert (!(wr_en && rd_en));
+    end
+  end
 
 endmodule

@@ -166,10 +166,8 @@ module col_norm (
 
   assign column_at = {valid_q, col_valid};
 
-  // Judge the unit only once a reset has acted since the test enable was last
-  // high: in shift the registers follow no function, and they stay arbitrary
-  // until a reset acts
-`ifndef SYNTHESIS
+  // Judge the unit's state only once a reset has acted since the test enable
+  // was last high: in shift the registers follow no function
   logic checks_q;
 
   always_ff @(posedge clk) begin
@@ -179,16 +177,11 @@ module col_norm (
       checks_q <= 1'b1;
     end
   end
-`endif
 
   // Check that columns come at least three cycles apart
   always_ff @(posedge clk) begin
-    if (!rst_q && col_valid) begin
-`ifndef SYNTHESIS
-      if (checks_q && !test_en) begin
-        assert (valid_q[2:1] == 2'b00);
-      end
-`endif
+    if (checks_q && !test_en && !rst_q && col_valid) begin
+      assert (valid_q[2:1] == 2'b00);
     end
   end
 

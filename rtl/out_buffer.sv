@@ -255,10 +255,8 @@ module out_buffer (
 
   assign rd_zero = rd_zero_q;
 
-  // Judge the unit only once a reset has acted since the test enable was last
-  // high: in shift the registers follow no function, and they stay arbitrary
-  // until a reset acts
-`ifndef SYNTHESIS
+  // Judge the unit's state only once a reset has acted since the test enable
+  // was last high: in shift the registers follow no function
   logic checks_q;
 
   always_ff @(posedge clk) begin
@@ -268,16 +266,11 @@ module out_buffer (
       checks_q <= 1'b1;
     end
   end
-`endif
 
   // Check that a write and a read never meet on one macro
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-`ifndef SYNTHESIS
-      if (checks_q && !test_en) begin
-        assert ((write_hit & read_hit) == 4'b0);
-      end
-`endif
+    if (checks_q && !test_en && !rst_q) begin
+      assert ((write_hit & read_hit) == 4'b0);
     end
   end
 
