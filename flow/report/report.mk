@@ -96,3 +96,23 @@ scan-en-slack:
 	  grep "^scan_en_slack:" $(SCAN_EN_OUT)/$$name.log; \
 	done; \
 	exit $$status
+
+# Module-by-module comparison of two synthesized netlists: identical text, or
+# the logic between flip-flops, clock gates and macros proved equivalent by
+# ABC; anything else fails. NETLIST_GOLD and NETLIST_GATE name the netlists.
+NETLIST_OUT ?= $(REPORT_ROOT)/build/report/compare_netlists
+
+.PHONY: compare-netlists
+
+compare-netlists:
+	@if [ -z "$(NETLIST_GOLD)" ] || [ -z "$(NETLIST_GATE)" ]; then \
+	  echo "compare-netlists: set NETLIST_GOLD and NETLIST_GATE" >&2; exit 1; fi
+	rm -rf $(NETLIST_OUT)
+	mkdir -p $(NETLIST_OUT)
+	@libs="$$($(MAKE) --no-print-directory -s -C $(or $(FLOW_HOME),/opt/orfs/flow) \
+	  DESIGN_CONFIG=$(REPORT_ROOT)/flow/config.mk CORNER=WC print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	if [ -z "$$libs" ]; then echo "compare-netlists: no Liberty from the flow" >&2; exit 1; fi; \
+	args=""; for lib in $$libs; do args="$$args --liberty $$lib"; done; \
+	python3 $(REPORT_ROOT)/flow/report/compare_netlists.py $(NETLIST_GOLD) $(NETLIST_GATE) $$args \
+	  --work $(NETLIST_OUT) > $(NETLIST_OUT)/summary.txt 2>&1; \
+	status=$$?; cat $(NETLIST_OUT)/summary.txt; exit $$status
