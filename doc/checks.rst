@@ -80,9 +80,9 @@ check-db             Utilization of the core, and for each        The skew is th
                      insertion delay (least, mean, greatest) and  path.
                      the skew at the slow corner. Passes when
                      both trees are built and ``core_clk`` has
-                     at most 50 ps of skew (``CHECK_SKEW_LIMIT``)
-                     and less than 300 ps of insertion
-                     (``CHECK_INSERTION_LIMIT``).
+                     at most 50 ps of skew
+                     (``CHECK_SKEW_LIMIT``) and less than 300 ps
+                     of insertion (``CHECK_INSERTION_LIMIT``).
 check-bench-figures  Reads the ``FIGURE`` lines of a bench log    The goals themselves are judged by
                      folder and prints ``bench_sustained_pct``    sign-off.
                      and ``bench_report_cycles``. Passes when
@@ -194,3 +194,22 @@ clocks, lengths, balance and a buffer on every ``scan_out`` port. Read on the
 floorplan database, where no chain is stitched yet, it fails on all ten
 chains, and read on r2's placed database, whose stitch put no port buffers
 in, it misses seven ``scan_out`` ports, which is how it was seen to fail.
+
+Netlist comparison
+------------------
+
+``make compare-netlists NETLIST_GOLD=A.v NETLIST_GATE=B.v`` compares two
+synthesized netlists of the block (``1_2_yosys.v``, one module a unit)
+module by module, with ``flow/report/compare_netlists.py``. A module with the
+same text in both is identical. For any other, every flip-flop, clock gate
+and macro, matched by instance name, is cut into ports of the same names in
+both copies, the cells take their functions from the flow's SS Liberty, and
+ABC's ``iprove`` decides a miter of the two: ``UNSATISFIABLE`` proves the
+logic between the cut points equal. A module in one netlist only, a cut cell
+without its partner, an unknown sequential cell, a tool error or a missing
+verdict fails, and so does a difference. The cut matches registers by name,
+so a netlist whose registers were renamed or retimed fails even where it is
+equivalent. It was seen to fail with an ``AND2x2`` of ``out_buffer`` made
+``OR2x2``, with an ``INVx1`` that drives ``alloc_gnt`` made a ``BUFx2``
+(both ``different``), with a flip-flop renamed (cut cells without a
+partner) and with a missing file.

@@ -6,6 +6,8 @@ and who were given only the requirements and the plan. Each finding below has
 a failing case worked through the plan, and the table gives the fix that the
 specification now carries and the test or run that covers it. Bench runs are
 named by their plusargs (``test=collision``), flow runs by their make target.
+``test=reset_core`` runs in sign-off's extra bench, with the macro clock
+checks, and every other named run in the main bench.
 
 First review
 ------------

@@ -70,18 +70,18 @@ The chip grid's own drop down to those ends adds to it and must fit the top's
 share of the chip budget.
 
 ======================================  ============================================
-Figure (sign-off of run r12)            Value
+Figure (sign-off of run r13)            Value
 ======================================  ============================================
-Power of the routed block (TT,          100.83 mW, of which the memories take
-workload at 900 ps)                     55.62 mW and the clock 11.77 mW
-Worst static drop of the routed block   10.93 mV, 1.56% of 0.7 V
+Power of the routed block (TT,          100.52 mW, of which the memories take
+workload at 900 ps)                     55.52 mW and the clock 11.48 mW
+Worst static drop of the routed block   10.63 mV, 1.52% of 0.7 V
 (fed at every strap end)
 ======================================  ============================================
 
-The block's drop thus takes 1.56 of the 2 points, and the chip grid down to
-the strap ends may take at most 0.43 points (3.0 mV) wherever a block is
+The block's drop thus takes 1.52 of the 2 points, and the chip grid down to
+the strap ends may take at most 0.48 points (3.4 mV) wherever a block is
 placed. The figures of the memories are estimates, since the kit gives them
-typical timing and power only. The metal revision (run e12) has the same
+typical timing and power only. The metal revision (run e13) has the same
 cells, grid and power figures.
 
 Reserved M7 tracks
@@ -116,19 +116,19 @@ inside the block, and the block's SDC bounds them by one core period with the
 clock latency ignored and no hold check. Each clock has its own tree inside
 the block. The top must balance its clock at the block's port against the
 block's mean insertion delay below, which sign-off measured on the routed
-block (run r12; the metal revision e12 keeps the same tree); the port
+block (run r13; the metal revision e13 keeps the same tree); the port
 budgets of the next section count from it.
 
 =============  ===========  ===========  ===========  ==============
 Clock          SS           TT           FF           Spread at SS
 =============  ===========  ===========  ===========  ==============
-``core_clk``   335.6 ps     250.4 ps     201.8 ps     72.7 ps
-``apb_clk``    162.1 ps     119.1 ps     94.3 ps      -
+``core_clk``   332.8 ps     248.6 ps     201.1 ps     68.5 ps
+``apb_clk``    164.7 ps     120.9 ps     95.6 ps      -
 =============  ===========  ===========  ===========  ==============
 
 The ``core_clk`` spread misses the block's 50 ps target, but the registers
-on port paths arrive within 24.2 ps of the mean at SS (16.4 ps at TT,
-12.0 ps at FF), inside sign-off's 45 ps, so the port budgets below hold
+on port paths arrive within 22.4 ps of the mean at SS (17.2 ps at TT,
+13.5 ps at FF), inside sign-off's 45 ps, so the port budgets below hold
 against the mean. The figures of paths through the memories are estimates
 (typical-only views).
 
@@ -200,10 +200,10 @@ In func, sign-off holds ``scan_en`` and ``scan_mode`` at 0. In shift it holds
 the chains shift and 0 for a capture edge, and it reaches the scan enables of
 every flip-flop and the test enables of the clock gates within its 4 ns input
 budget against each clock. The top must drive them that way. Inside the
-block, ``scan_en`` reaches its latest scan enable 4.11 ns after the port at
-SS and 2.11 ns at FF, through up to 54 buffers, and the shift paths from it
-meet setup with at least 1.6 ns to spare at SS and hold with 20.0 ps at FF
-(sign-off of run r12). Only these two
+block, ``scan_en`` reaches its latest scan enable 4.45 ns after the port at
+SS and 2.24 ns at FF, through up to 60 buffers, and the shift paths from it
+meet setup with at least 1.29 ns to spare at SS and hold with 35.7 ps at FF
+(sign-off of run r13). Only these two
 modes are constrained. There are ten chains, ``scan_in[i]`` to
 ``scan_out[i]``, shifting on rising edges. Chains 0 to 8 run on ``clk`` and
 chain 9 on ``pclk``. Each of chains 0 to 8 holds 1,268 or 1,269 flip-flops
@@ -306,23 +306,23 @@ time the top flat with the netlist and the SPEF. The memories have typical
 Liberty only, so every arc through a macro is an estimate at SS and FF. The
 models have no power pins, and there is no model of mode ``shift``.
 
-The ``core_clk`` arcs of r12's models span these values (ps, at the smallest
+The ``core_clk`` arcs of r13's models span these values (ps, at the smallest
 load of each delay table; ``flow/report/liberty_arcs.py`` on the three
 models):
 
-===============================  ================  ================  ================
-Arc from ``clk``                 SS                TT                FF
-===============================  ================  ================  ================
-Clock to output, ``rpt_``,       391.5 to 518.7    292.9 to 374.6    235.1 to 296.3
+===============================  ==================  ==================  ==================
+Arc from ``clk``                 SS                  TT                  FF
+===============================  ==================  ==================  ==================
+Clock to output, ``rpt_``,       407.9 to 469.7      304.1 to 349.0      244.4 to 280.8
 ``wgt_`` ports
-Clock to output, ``scan_out``    515.9 to 706.9    383.1 to 526.4    305.6 to 423.3
-Setup, inputs (``rst_n``         -255.3 to 30.8    -193.3 to 3.2     -155.6 to -10.1
+Clock to output, ``scan_out``    514.3 to 698.9      380.7 to 522.0      303.4 to 417.8
+Setup, inputs (``rst_n``         -271.4 to 63.4      -206.3 to 29.0      -167.2 to 11.1
 lowest)
-Hold, ``rpt_`` and ``wgt_``      170.5 to 215.9    143.5 to 171.9    125.2 to 149.4
+Hold, ``rpt_`` and ``wgt_``      182.0 to 238.9      148.7 to 182.1      128.3 to 152.2
 inputs
-Setup, hold at ``scan_in``       -211.1 to -67.9,  -159.8 to -43.1,  -132.9 to -30.1,
-                                 104.8 to 253.5    76.6 to 188.2     58.9 to 157.0
-===============================  ================  ================  ================
+Setup, hold at ``scan_in``       -198.5 to -133.2,   -160.7 to -99.7,    -136.8 to -78.4,
+                                 166.7 to 235.2      125.3 to 188.5      99.8 to 160.0
+===============================  ==================  ==================  ==================
 
 Constraints
 ~~~~~~~~~~~
@@ -379,21 +379,21 @@ differs from ``build/platform/asap7_7m/``, the platform that the flow used.
 Figures of the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` on r12's final database, inside r12's ``make signoff`` from a
-clean checkout of commit da3a245 (one session a step, four threads, while the
-metal revision's sign-off and a ``--release`` sign-off run shared the
+``make views`` on r13's final database, inside r13's ``make signoff-base``
+(commit 9e95c3a; one session a step, four threads, while the metal
+revision's flow and sign-off and a ``--release`` sign-off run shared the
 machine):
 
 =============================================================  ============================================
-Figure                                                          r12
+Figure                                                          r13
 =============================================================  ============================================
-Run time of ``make views`` (steps one after another)            24 minutes
-Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_code_layer[2].g_code_row[2].``
-                                                                ``codes_q[89]``, 315.3 to 363.8 ps; each
+Run time of ``make views`` (steps one after another)            14 minutes
+Reference register of ``core_clk``, arrival at SS (func)        ``u_ingest/g_code_layer[3].g_code_row[2].``
+                                                                ``codes_q[32]``, 313.4 to 361.6 ps; each
                                                                 SDC's header gives its own corner and
                                                                 register
-Reference register of ``apb_clk``, arrival at SS (func)         ``u_apb_regs/stat_copy_q[48]``, 148.5 to
-                                                                177.4 ps
+Reference register of ``apb_clk``, arrival at SS (func)         ``u_apb_regs/stat_copy_q[18]``, 151.0 to
+                                                                180.4 ps
 Port slack, plain SDC minus flow SDC, every mode and corner     0.00 ps at every constrained port (376 setup
                                                                 and 374 hold in each mode)
 Timing models                                                   388 pins and 520 timing groups at each
@@ -405,8 +405,9 @@ LEF check                                                       1,256 reserved t
 Metal revision
 --------------
 
-Release 1.4 has two layouts: the base, and its metal revision, which changes
-only metal and via shapes below M6 and V5 (in e12, M1 to M4 and V1 to V3). Both read the same pins in
+Release 1.5 has two layouts: the base, and its metal revision, which changes
+only metal and via shapes below M6 and V5 (in e13, M1 to M5 and V1 to V4).
+Both read the same pins in
 the same places, with the same outline, supply pins, clock tree and reserved
 M7 tracks, so either drops into the same place of the top without a change to
 the top's grid or routing.
@@ -432,12 +433,16 @@ corner, and Liberty at SS, TT and FF. Use them in place of the base's views
 for the revision. The LEF is the base's byte for byte. Against its own
 base, the revision's Liberty models differ only at the APB address inputs
 ``apb_paddr[3]`` and ``apb_paddr[4]``, whose setup arcs move by up to
-52.8 ps at SS, 35.4 ps at TT and 26.1 ps at FF, and whose hold arcs move by
--8.7 ps at most, because the ID decode now also drives two gates of the
-patch; every other arc moves by less than 2 ps
-(``flow/report/compare_liberty.py``, e12's models against r12's, each arc at
++40.4 ps at SS, +27.8 ps at TT and +21.3 ps at FF, and whose hold arcs move
+by down to -37.0, -27.1 and -23.0 ps, because the ID decode now also drives
+two gates of the patch; every other arc moves by less than 2 ps
+(``flow/report/compare_liberty.py``, e13's models against r13's, each arc at
 the first entry of its table).
 
-The base of 1.4 (r12) comes from the same flow, netlist and mode ``func``
-constraints as the base of 1.3, with its routing done again; its models
-were not compared with those of 1.3.
+The base of 1.5 (r13) is a new layout of a netlist that synthesis remapped
+in three modules (proved equivalent to 1.4's), so its models differ from
+those of 1.4 (r12): of 1,404 arcs, those of the functional ports move by up
+to 72.3 ps at SS (``wgt_tvalid`` clock to output, -72.3 ps; ``wgt_tready``
+hold, +55.3 ps), 43.2 ps at TT and 31.9 ps at FF, and those of the scan
+ports by up to 138.2 ps. A top that was timed with 1.4's views must be timed
+again with 1.5's. The LEF is 1.4's byte for byte.

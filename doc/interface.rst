@@ -83,9 +83,9 @@ Offset   Name          Access  Reset        Fields
 0x01C    ZEROS         RO      0            15:0 zero columns, modulo 2^16
 =======  ============  ======  ===========  ======================================
 
-The table gives the base revision. In the metal revision (releases 1.3 and
-1.4), ID reads 0x50435202, and the weights differ in the sign of the Doppler phase (see
-the specification, section Revisions).
+The table gives the base revision. In the metal revision (releases 1.3 to
+1.5), ID reads 0x50435202, and the weights differ in the sign of the Doppler
+phase (see the specification, section Revisions).
 
 A write to CONFIG with N3 of 0 or above 38, or N4 other than 1, 2, 4 or 8, is
 refused with ``apb_pslverr`` and changes nothing.

@@ -539,7 +539,7 @@ the sizes and describes the macros, pins, reserved M7 tracks and power grid.
 Revisions
 ---------
 
-Releases 1.3 and 1.4 come in two revisions with the same cells in the same
+Releases 1.3 to 1.5 come in two revisions with the same cells in the same
 places. The base revision has the function given above and is what make
 builds from the frozen RTL. The metal revision is the base changed by a metal-only ECO.
 The gates that it needs are taken from the spare cells of the base, and only

@@ -59,6 +59,12 @@ r12   da3a245, clean         sign-off        +21.6      0           +9.6 (FF)   
       checkout (1.4 base)                                                                   deck 0
 e12   da3a245, metal         sign-off        +21.6      0           +9.6 (FF)     -         0 markers,   15,005 um2
       revision on r12                                                                       deck 0
+r13   5cf18a8, clean         sign-off        +11.3      0           +4.9 (FF)     0         0 markers,   14,998 um2
+      checkout; 9e95c3a                                                                     deck 0
+      from the tree on
+      (1.5 base)
+e13   9e95c3a, metal         sign-off        +11.3      0           +6.1 (FF)     -         0 markers,   14,998 um2
+      revision on r13                                                                       deck 0
 ====  =====================  ==============  =========  ==========  ============  ========  ===========  ===========
 
 ======  ===========================  ============================================
@@ -167,6 +173,14 @@ r12     da3a245, clean checkout      release 1.4 base: ``scan_en`` timed in
 e12     da3a245, on r12              release 1.4 metal revision: the same
                                      patch and 25 nets, SIGNOFF PASS
                                      (``r12_release.rst``)
+r13     5cf18a8, clean checkout;     release 1.5 base: the assertion guards
+        9e95c3a from the tree on     remap three modules, proved equivalent
+                                     to 1.4's; M4 and M5 derated by 8% at
+                                     global route clear 526 overflows;
+                                     SIGNOFF PASS (``r13_release.rst``)
+e13     9e95c3a, on r13              release 1.5 metal revision: the same
+                                     patch and 25 nets, SIGNOFF PASS
+                                     (``r13_release.rst``)
 ======  ===========================  ============================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
@@ -175,6 +189,6 @@ it. The pictures are made by ``make layout-png`` (``layout.png``), ``make
 placement-png`` (``placement.png``), ``make clock-png``
 (``clock_arrivals.png``) and ``make clock-tree-png`` (``clock_tree.png``),
 each from the run that the record names. ``make cell-table`` writes the
-``*_cell_table.rst`` files. The pictures, ``r12_cell_table.rst`` and
-``signoff.csv`` are r12's and e12's (``signoff.csv`` holds both names), and
-the older cell tables are r7's, r8's, r10's and r11's.
+``*_cell_table.rst`` files. The pictures, ``r13_cell_table.rst`` and
+``signoff.csv`` are r13's and e13's (``signoff.csv`` holds both names), and
+the older cell tables are r7's, r8's, r10's, r11's and r12's.

@@ -42,33 +42,33 @@ format. No timing repair runs in a trial, so no hold buffer moves the
 routes. Skew here is the spread of every ``core_clk`` sink's arrival (11,432
 sinks, registers and macro clock pins).
 
-====  ==============================================  ==================  ==============================  =========
-Trial Tree                                            Placement estimate  Global route                    Worst net
-                                                      (min to max, skew)  (min, p1, p99, max; skew)       slew, GRT
-====  ==============================================  ==================  ==============================  =========
-e0    the tree builder's flags as in r3, balanced at  322.2 to 369.1,     336.4, 339.2, 393.1, 424.9;     208.9 ps
-      the 0.97 quantile                               46.9                88.5
-e1    e0 with gate clusters of 40 um and four gates   310.9 to 351.5,     320.1, 323.1, 377.7, 393.8;     138.9 ps
-                                                      40.6                73.7
-e2    clusters of 30 um and three gates, buffers      314.8 to 372.9,     not routed (script error)       -
-      every 40 um along the top tree                  58.1
-e3    e0, each net kept within 45 um of its driver,   423.0 to 492.0,     437.6, 441.9, 478.8, 513.0;     121.7 ps
-      split again until it is                         69.0                75.4
-e4    e0, nets wider than 45 um split once            406.1 to 464.6,     424.3, 428.5, 492.1, 503.8;     167.2 ps
-      (93 nets, 201 buffers)                          58.5                79.5
-e5    e1, nets wider than 70 um split once            351.4 to 402.8,     361.3, 363.4, 422.7, 437.9;     87.4 ps
-      (10 nets, 23 buffers)                           51.4                76.6
-e6    e1, nets wider than 55 um split                 363.4 to 439.8,     374.7, 378.8, 445.3, 464.0;     107.8 ps
-                                                      76.4                89.3
-e8    e5 without splitting nets of two or three       328.7 to 380.1,     338.3, 340.6, 404.5, 438.5;     90.6 ps
-      sinks (9 nets, 21 buffers)                      51.4                100.2
-e9    e8, padding again in rounds, each on a new      stopped             -                               -
-      global route of the whole design
-e10   e8, padding on the estimate plus each group's   301.0 to 380.1,     343.8, 345.7, 391.9, 430.2;     191.6 ps
-      trial-route offset, 0.97 quantile               79.1                86.4
-e11   e10 at the 0.99 quantile                        301.0 to 378.2,     344.5, 355.6, 389.9, 400.0;     87.5 ps
-                                                      77.2                55.5
-====  ==============================================  ==================  ==============================  =========
+=====  ==============================================  ==================  ==============================  =========
+Trial  Tree                                            Placement estimate  Global route                    Worst net
+                                                       (min to max, skew)  (min, p1, p99, max; skew)       slew, GRT
+=====  ==============================================  ==================  ==============================  =========
+e0     the tree builder's flags as in r3, balanced at  322.2 to 369.1,     336.4, 339.2, 393.1, 424.9;     208.9 ps
+       the 0.97 quantile                               46.9                88.5
+e1     e0 with gate clusters of 40 um and four gates   310.9 to 351.5,     320.1, 323.1, 377.7, 393.8;     138.9 ps
+                                                       40.6                73.7
+e2     clusters of 30 um and three gates, buffers      314.8 to 372.9,     not routed (script error)       -
+       every 40 um along the top tree                  58.1
+e3     e0, each net kept within 45 um of its driver,   423.0 to 492.0,     437.6, 441.9, 478.8, 513.0;     121.7 ps
+       split again until it is                         69.0                75.4
+e4     e0, nets wider than 45 um split once            406.1 to 464.6,     424.3, 428.5, 492.1, 503.8;     167.2 ps
+       (93 nets, 201 buffers)                          58.5                79.5
+e5     e1, nets wider than 70 um split once            351.4 to 402.8,     361.3, 363.4, 422.7, 437.9;     87.4 ps
+       (10 nets, 23 buffers)                           51.4                76.6
+e6     e1, nets wider than 55 um split                 363.4 to 439.8,     374.7, 378.8, 445.3, 464.0;     107.8 ps
+                                                       76.4                89.3
+e8     e5 without splitting nets of two or three       328.7 to 380.1,     338.3, 340.6, 404.5, 438.5;     90.6 ps
+       sinks (9 nets, 21 buffers)                      51.4                100.2
+e9     e8, padding again in rounds, each on a new      stopped             -                               -
+       global route of the whole design
+e10    e8, padding on the estimate plus each group's   301.0 to 380.1,     343.8, 345.7, 391.9, 430.2;     191.6 ps
+       trial-route offset, 0.97 quantile               79.1                86.4
+e11    e10 at the 0.99 quantile                        301.0 to 378.2,     344.5, 355.6, 389.9, 400.0;     87.5 ps
+                                                       77.2                55.5
+=====  ==============================================  ==================  ==============================  =========
 
 What the trials show:
 
@@ -180,8 +180,8 @@ Figure (SS unless named)          r3                          r5
 Setup WNS, func SS / TT / FF      +8.2 / +222.2 / +265.6 ps   +4.8 / +188.1 / +252.2 ps
 Setup WNS, shift SS               +468.6 ps                   +422.9 ps
 Hold WNS, SS / TT / FF            +13.7 / -9.8 / -37.4 ps     +22.1 / +14.7 / +6.6 ps
-``core_clk`` routed, ``make       316.5 to 433.6 ps,          312.6 to 373.7 ps,
-clock-png`` (no derate)           117.0 ps                    61.1 ps
+``core_clk`` routed,              316.5 to 433.6 ps,          312.6 to 373.7 ps,
+``make clock-png`` (no derate)    117.0 ps                    61.1 ps
 Sign-off clock skew, mean         111.9 ps, 335.7 ps          59.1 ps, 332.4 ps
 arrival
 Port-register skew                78.9 ps                     29.9 ps (limit 45)
